@@ -157,28 +157,28 @@ module correlator
   /* verilator lint_on UNUSEDSIGNAL */
 
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(18)) multiply_ii (
-    .clk, .operand_enable(1'b1), .a(y_i), .b(z_i), .product(product_ii)
+    .clk, .a(y_i), .b(z_i), .product(product_ii)
   );
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(18)) multiply_qq (
-    .clk, .operand_enable(1'b1), .a(y_q), .b(z_q), .product(product_qq)
+    .clk, .a(y_q), .b(z_q), .product(product_qq)
   );
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(18)) multiply_qi (
-    .clk, .operand_enable(1'b1), .a(y_q), .b(z_i), .product(product_qi)
+    .clk, .a(y_q), .b(z_i), .product(product_qi)
   );
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(18)) multiply_iq (
-    .clk, .operand_enable(1'b1), .a(y_i), .b(z_q), .product(product_iq)
+    .clk, .a(y_i), .b(z_q), .product(product_iq)
   );
   dsp_mult #(.A_WIDTH(18), .B_WIDTH(18)) multiply_zi (
-    .clk, .operand_enable(1'b1), .a(z_i), .b(z_i), .product(power_zi)
+    .clk, .a(z_i), .b(z_i), .product(power_zi)
   );
   dsp_mult #(.A_WIDTH(18), .B_WIDTH(18)) multiply_zq (
-    .clk, .operand_enable(1'b1), .a(z_q), .b(z_q), .product(power_zq)
+    .clk, .a(z_q), .b(z_q), .product(power_zq)
   );
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(16)) multiply_yi (
-    .clk, .operand_enable(1'b1), .a(y_i), .b(y_i), .product(power_yi)
+    .clk, .a(y_i), .b(y_i), .product(power_yi)
   );
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(16)) multiply_yq (
-    .clk, .operand_enable(1'b1), .a(y_q), .b(y_q), .product(power_yq)
+    .clk, .a(y_q), .b(y_q), .product(power_yq)
   );
 
   // ==========================================================================

@@ -8,7 +8,6 @@ module dsp_mult #(
   parameter int B_WIDTH = 18
 ) (
   input  logic                              clk,
-  input  logic                              operand_enable,
   input  logic signed [A_WIDTH-1:0]         a,
   input  logic signed [B_WIDTH-1:0]         b,
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
@@ -19,7 +18,9 @@ module dsp_mult #(
   end
 
   // product follows a and b by two clocks, through the input and output
-  // registers of the block. operand_enable gates the input registers only.
+  // registers of the block. Every clock enable is tied high and every reset
+  // low, because the bitstream carries no enable selection for the output
+  // register, so the block must not depend on which line it takes.
   logic [17:0] wide_a;
   logic [17:0] wide_b;
   // bits above A_WIDTH + B_WIDTH only repeat the sign
@@ -43,7 +44,7 @@ module dsp_mult #(
     .REG_INPUTB_CE  ("CE0"),
     .REG_INPUTB_RST ("RST0"),
     .REG_OUTPUT_CLK ("CLK0"),
-    .REG_OUTPUT_CE  ("CE1"),
+    .REG_OUTPUT_CE  ("CE0"),
     .REG_OUTPUT_RST ("RST0"),
     .GSR            ("DISABLED")
   ) multiplier (
@@ -58,7 +59,7 @@ module dsp_mult #(
     .C12 (1'b0),       .C13 (1'b0),       .C14 (1'b0),       .C15 (1'b0),       .C16 (1'b0),       .C17 (1'b0),
     .SIGNEDA (1'b1),           .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
     .CLK0    (clk),            .CLK1    (1'b0), .CLK2    (1'b0), .CLK3    (1'b0),
-    .CE0     (operand_enable), .CE1     (1'b1), .CE2     (1'b0), .CE3     (1'b0),
+    .CE0     (1'b1),           .CE1     (1'b1), .CE2     (1'b1), .CE3     (1'b1),
     .RST0    (1'b0),           .RST1    (1'b0), .RST2    (1'b0), .RST3    (1'b0),
     .P0  (wide_p[0]),  .P1  (wide_p[1]),  .P2  (wide_p[2]),  .P3  (wide_p[3]),  .P4  (wide_p[4]),  .P5  (wide_p[5]),
     .P6  (wide_p[6]),  .P7  (wide_p[7]),  .P8  (wide_p[8]),  .P9  (wide_p[9]),  .P10 (wide_p[10]), .P11 (wide_p[11]),

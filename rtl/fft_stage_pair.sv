@@ -224,16 +224,16 @@ module fft_stage_pair #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     dsp_mult multiply_ic (
-      .clk(clk), .operand_enable(1'b1), .a(second_i), .b(twiddle_c), .product(product_ic)
+      .clk(clk), .a(second_i), .b(twiddle_c), .product(product_ic)
     );
     dsp_mult multiply_qs (
-      .clk(clk), .operand_enable(1'b1), .a(second_q), .b(twiddle_s), .product(product_qs)
+      .clk(clk), .a(second_q), .b(twiddle_s), .product(product_qs)
     );
     dsp_mult multiply_is (
-      .clk(clk), .operand_enable(1'b1), .a(second_i), .b(twiddle_s), .product(product_is)
+      .clk(clk), .a(second_i), .b(twiddle_s), .product(product_is)
     );
     dsp_mult multiply_qc (
-      .clk(clk), .operand_enable(1'b1), .a(second_q), .b(twiddle_c), .product(product_qc)
+      .clk(clk), .a(second_q), .b(twiddle_c), .product(product_qc)
     );
 
     /* verilator lint_off UNUSEDSIGNAL */

@@ -237,7 +237,6 @@ module lms_subband (
   for (genvar m = 0; m < 4; m++) begin : multipliers
     dsp_mult #(.A_WIDTH(18), .B_WIDTH(18)) multiplier (
       .clk            (clk),
-      .operand_enable (1'b1),
       .a              (multiplier_a[m]),
       .b              (multiplier_b[m]),
       .product        (product[m])

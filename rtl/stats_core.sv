@@ -187,7 +187,6 @@ module stats_core
   for (genvar part = 0; part < 4; part++) begin : squares
     dsp_mult #(.A_WIDTH(16), .B_WIDTH(16)) multiplier (
       .clk            (core_clk),
-      .operand_enable (1'b1),
       .a              (in_word[63 - 16 * part -: 16]),
       .b              (in_word[63 - 16 * part -: 16]),
       .product        (square[part])

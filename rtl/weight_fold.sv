@@ -320,16 +320,16 @@ module weight_fold
   assign corr_q = corr_use[2] ? corr_word[17:0]  : 18'sd0;
 
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(18)) multiply_ii (
-    .clk(core_clk), .operand_enable(1'b1), .a(host_i), .b(corr_i), .product(product_ii)
+    .clk(core_clk), .a(host_i), .b(corr_i), .product(product_ii)
   );
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(18)) multiply_qq (
-    .clk(core_clk), .operand_enable(1'b1), .a(host_q), .b(corr_q), .product(product_qq)
+    .clk(core_clk), .a(host_q), .b(corr_q), .product(product_qq)
   );
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(18)) multiply_iq (
-    .clk(core_clk), .operand_enable(stage_valid[2]), .a(host_i), .b(corr_q), .product(product_iq)
+    .clk(core_clk), .a(host_i), .b(corr_q), .product(product_iq)
   );
   dsp_mult #(.A_WIDTH(16), .B_WIDTH(18)) multiply_qi (
-    .clk(core_clk), .operand_enable(stage_valid[2]), .a(host_q), .b(corr_i), .product(product_qi)
+    .clk(core_clk), .a(host_q), .b(corr_i), .product(product_qi)
   );
 
   // products held in the fabric

@@ -65,9 +65,7 @@ module weight_unit (
 
   // ---------------------------------------------------------------- products
   // The RAM output is registered once more, so that the registers feeding
-  // the DSP blocks can be placed beside them and not beside the RAM. The
-  // cross products load their operands on valid words only, which gives the
-  // same results on valid words as loading every cycle.
+  // the DSP blocks can be placed beside them and not beside the RAM.
   logic [47:0]        word_delayed [1:2];
   logic [71:0]        weight_pair;
   logic signed [29:0] product_ii [2];
@@ -93,16 +91,16 @@ module weight_unit (
     assign layer_q  = word_delayed[2][35 - 24 * l -: 12];
 
     dsp_mult #(.A_WIDTH(18), .B_WIDTH(12)) multiply_ii (
-      .clk(core_clk), .operand_enable(1'b1), .a(weight_i), .b(layer_i), .product(product_ii[l])
+      .clk(core_clk), .a(weight_i), .b(layer_i), .product(product_ii[l])
     );
     dsp_mult #(.A_WIDTH(18), .B_WIDTH(12)) multiply_qq (
-      .clk(core_clk), .operand_enable(1'b1), .a(weight_q), .b(layer_q), .product(product_qq[l])
+      .clk(core_clk), .a(weight_q), .b(layer_q), .product(product_qq[l])
     );
     dsp_mult #(.A_WIDTH(18), .B_WIDTH(12)) multiply_iq (
-      .clk(core_clk), .operand_enable(stage_valid[2]), .a(weight_i), .b(layer_q), .product(product_iq[l])
+      .clk(core_clk), .a(weight_i), .b(layer_q), .product(product_iq[l])
     );
     dsp_mult #(.A_WIDTH(18), .B_WIDTH(12)) multiply_qi (
-      .clk(core_clk), .operand_enable(stage_valid[2]), .a(weight_q), .b(layer_i), .product(product_qi[l])
+      .clk(core_clk), .a(weight_q), .b(layer_i), .product(product_qi[l])
     );
   end
 
