@@ -527,7 +527,14 @@ class Adaptation:
             return
         antenna = self.calibration_queue.pop(0)
         c_sum, q_sum, all_loaded, _ = self.calibration_sums
-        for s in np.flatnonzero(all_loaded):
+
+        # A subband in alarm keeps its K. With the correction held at the
+        # clamp, K = theta Q / C would read the need as in range and clear
+        # the alarm although the chain is still out of range.
+        replaced = all_loaded & ~self.alarm[antenna]
+        if self.delay_alarm[antenna]:
+            replaced[:] = False
+        for s in np.flatnonzero(replaced):
             self.calibration[antenna][s] = calibration_reference(c_sum[s], q_sum[s],
                                                                  self.correction[antenna, s])
         self.calibration_sums = None

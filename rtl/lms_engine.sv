@@ -373,6 +373,17 @@ module lms_engine
   assign arithmetic_mu = closing ? run_delay_mu - 3'd1 : run_mu;
   assign turn_carried  = turn_applied ? '0 : turn;
 
+  // ---------------------------------------------------------------- calibration hold
+  // A finished calibration keeps K of a subband in alarm, and of every
+  // subband while the antenna's delay alarm is set. K formed with a
+  // correction held at the clamp would read the need as in range and clear
+  // the alarm while the chain still needs more.
+  logic [SUBBANDS-1:0] antenna_alarm;
+  logic                reference_held;
+
+  assign antenna_alarm  = corr_alarm[run_antenna];
+  assign reference_held = run_kind == RUN_FINISH && (antenna_alarm[subband] || delay_alarm[run_antenna]);
+
   lms_subband arithmetic (
     .clk            (clk),
     .rst            (rst),
@@ -385,7 +396,7 @@ module lms_engine
     .c_i            (total_c_i),
     .c_q            (total_c_q),
     .q              (total_q),
-    .loaded         (loaded_before && power_loaded),
+    .loaded         (loaded_before && power_loaded && !reference_held),
     .theta          (theta),
     .reference      (reference),
     .turn           (turn_applied),
@@ -473,7 +484,7 @@ module lms_engine
   always_ff @(posedge clk) begin
     updates_selected <= updates[run_antenna];
     updates_next     <= updates_selected + 1'b1;
-    alarm_next       <= (corr_alarm[run_antenna] & ~updated) | (alarm & updated);
+    alarm_next       <= (antenna_alarm & ~updated) | (alarm & updated);
   end
 
   always_ff @(posedge clk or posedge rst) begin
