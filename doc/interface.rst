@@ -871,12 +871,20 @@ delay read against an update              A DELAY read returns delta before or a
                                           antenna (order free). delta and T are one word, written at
                                           the end of the run with the corrections.
 calibrate command with delta nonzero      delta, T and the delay alarms are kept through the
-                                          calibration and no correction is turned while it runs. K
-                                          is formed with the corrections in force, which carry the
-                                          slope, so the needed corrections keep that slope and delta
-                                          measures it on as before. The first update of an antenna
-                                          after the calibration turns its subbands that are not
-                                          updated by the T of its last update.
+                                          calibration and no correction is turned while it runs. For
+                                          an antenna whose delay alarm is clear, K is formed with the
+                                          corrections in force, which carry the slope, so the needed
+                                          corrections keep that slope and delta measures it on as
+                                          before. An antenna whose delay alarm is set keeps every K.
+                                          The first update of an antenna after the calibration turns
+                                          its subbands that are not updated by the T of its last
+                                          update.
+calibrate command against a set alarm     The subbands whose CORR_ALARM bit is set when K of their
+                                          antenna is formed, and every subband of an antenna whose
+                                          delay alarm is set then, keep their CALIBRATION entry, and
+                                          their alarms stay set. The CALIBRATION entry of every other
+                                          subband is replaced as in specification 7.3.3. The
+                                          calibration itself sets neither ALARM[6] nor ALARM[8].
 dsp reset against delta                   delta and T return with the corrections from the mirror
                                           when dsp reloads. An update that the reset meets before its
                                           end changes neither (specification 7.6).

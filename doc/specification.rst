@@ -546,13 +546,31 @@ correction that the loop settles to.
 
 The calibrate command (CONTROL[1]) calibrates the antennas one after another
 in the order 0 to 7. For each, the sums of C and Q over its next eight clean
-captures are kept per subband (16 entries). A subband whose P was at or above
-P_THRESHOLD in all eight captures has its K replaced, and the other entries
-keep their value. The bit clears after antenna 7, about 16 ms after the
+captures are kept per subband (16 entries). When K of antenna a is formed, in
+the run of its eighth capture, subband s has its K replaced only when all of
+the following hold:
+
+1. P was at or above P_THRESHOLD in all eight captures.
+2. The subband's alarm, CORR_ALARM bit s of antenna a, is clear.
+3. The antenna's delay alarm, CORR_ALARM[16] of antenna a, is clear.
+
+Every other entry keeps its value. A calibration changes no alarm,
+correction, delta or T. The bit clears after antenna 7, about 16 ms after the
 command with the antennas observed in rotation. No correction is updated while
 a calibration runs, whatever LMS enable, so the corrections in force are the
 ones that K is formed with. The command can therefore be given in service with
 LMS enabled, and updates resume after antenna 7 with no step.
+
+The alarms are judged because K takes the correction in force as the truth.
+For a correction held at the clamp, a new K would make the need read as in
+range, and the next update would clear the alarm although the chain still
+needs more than ±1.5 dB or ±20°. The old K keeps the need measured against
+the reference taken before the chain left the range. A subband alarm
+therefore stays set until an update finds the need in range, or until the
+full-card reset. For an antenna in delay alarm the slope is still measured
+across all its subbands against the old references, so the delay alarm stays
+set as well. A chain that returns into range clears its alarms at its next
+updates, and a later calibration then replaces K as before.
 
 A single capture was found too noisy for K. At 20 dB SNR per subcarrier, it
 left static errors up to 0.4 dB and 3° on the settled corrections. With eight
@@ -895,8 +913,11 @@ the loop study (Loop Study, Record).
 
 The delay alarm of the antenna is CORR_ALARM[16]. It is set and cleared only
 by step 3 of 7.7.2, is kept through a dsp reset and a calibration, and is
-cleared by the full-card reset. An update that sets it sets ALARM[8], and
-ALARM[8] sets again while any delay alarm stays set.
+cleared by the full-card reset. While it is set, a calibration replaces no K
+of the antenna (7.3.3), because references formed with corrections held at
+the clamp would flatten the measured slope and clear the alarm. An update
+that sets it sets ALARM[8], and ALARM[8] sets again while any delay alarm
+stays set.
 
 7.7.4 Turn of the subbands not updated
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
