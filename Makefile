@@ -94,7 +94,8 @@ report-check:
 	  --table tests/cases/crossings/table.tsv --paths tests/cases/crossings/$(case).tsv;)
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/bad_crossings 2 1 2 3 4
 	$(PYTHON) flow/check_dsp_blocks.py tests/cases/dsp_blocks/good.tsv > /dev/null
-	$(foreach case,two_clocks off_clk0 two_nets malformed empty,$(PYTHON) flow/expect_fail.py $(PYTHON) flow/check_dsp_blocks.py \
+	$(foreach case,two_clocks off_clk0 two_nets ce_strobe ce_low ce_open ce_unrouted rst_net rst_open malformed empty,$(PYTHON) \
+	  flow/expect_fail.py $(PYTHON) flow/check_dsp_blocks.py \
 	  tests/cases/dsp_blocks/$(case).tsv;)
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/bad_dsp_blocks 2 1 2 3 4
 	@mkdir -p $(BUILD)/report-check/crossings

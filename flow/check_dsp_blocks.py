@@ -1,6 +1,6 @@
 # ============================================================================
 # check_dsp_blocks.py
-# Check that every DSP block runs on one clock
+# Check DSP block clocks and the tied enables and resets
 # ============================================================================
 
 import argparse
@@ -65,14 +65,44 @@ for (block_x, block_y), cells in sorted(blocks.items()):
         if len(nets) > 1:
             failed.append(f"{where} has {len(nets)} nets on {port.upper()} ({', '.join(nets)})")
 
+# ---------------------------------------------------------------- enables high, resets low
+# The bitstream holds no enable selection for the product register and, at
+# the odd multiplier sites, no reset selection, so the product is right only
+# when every CE line of the block is routed from the VCC net and every RST
+# line from the GND net. An open line reads what the unconfigured routing
+# gives it and does not count as tied.
+TIES = {"ce": "$PACKER_VCC_NET", "rst": "$PACKER_GND_NET"}
+tied = {line: 0 for line in TIES}
+cell_count = 0
+for _, cells in sorted(blocks.items()):
+    for _, name, _, _, line_nets in cells:
+        cell_count += 1
+        wrong = []
+        for line, constant in TIES.items():
+            ports = [index for index, port in enumerate(LINE_PORTS) if port.startswith(line)]
+            for index in ports:
+                net = line_nets[index]
+                if net == "-":
+                    wrong.append(f"{LINE_PORTS[index].upper()} open")
+                elif net.endswith("@unrouted"):
+                    wrong.append(f"{LINE_PORTS[index].upper()} not routed")
+                elif net != constant:
+                    wrong.append(f"{LINE_PORTS[index].upper()} on {net}")
+            if all(line_nets[index] == constant for index in ports):
+                tied[line] += 1
+        if wrong:
+            failed.append(f"{name} has {', '.join(wrong)}")
+
 # ---------------------------------------------------------------- verdict
 report = [f"{'clock':<40} {'cells':>5} {'blocks':>6}"]
 for clock, (count, used) in sorted(clocks.items()):
     report.append(f"{clock:<40} {count:>5} {len(used):>6}")
 report.append("")
 report.extend(failed)
-report.append(f"{sum(len(cells) for cells in blocks.values())} DSP cells in {len(blocks)} blocks, "
+report.append(f"{cell_count} DSP cells in {len(blocks)} blocks, "
               f"{sum(len(used) for _, used in clocks.values())} block clocks")
+report.append(f"CE0 to CE3 on {TIES['ce']}: {tied['ce']} of {cell_count} cells")
+report.append(f"RST0 to RST3 on {TIES['rst']}: {tied['rst']} of {cell_count} cells")
 report.append("verdict: met" if not failed else f"verdict: not met: {len(failed)} fault{'s' if len(failed) > 1 else ''}")
 text = "\n".join(report)
 print(text)

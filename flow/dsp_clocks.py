@@ -1,6 +1,6 @@
 # ============================================================================
 # dsp_clocks.py
-# Keep every DSP block on one clock
+# One clock per DSP block, free enables and resets tied
 # ============================================================================
 
 import re
@@ -227,9 +227,38 @@ for block in touched:
         if len(nets) > 1:
             stop(f"line {port} of the DSP block at ({block[0]}, {block[1]}) carries {sorted(nets)}")
 
+# ---------------------------------------------------------------- tie the free lines
+# nextpnr keeps only the enable and reset nets that a register selection it
+# knows takes, so the lines that the RTL ties high or low come out open, and
+# an open line reads whatever the unconfigured routing gives it. The product
+# register's enable and, at the odd sites, its reset selection are not in the
+# bitstream. Every free CE line of a block is therefore tied to the VCC net
+# and every free RST line to the GND net, so that any selection the silicon
+# makes reads an enable high and a reset low.
+CONSTANTS = {"CE": "$PACKER_VCC_NET", "RST": "$PACKER_GND_NET"}
+net_names = set()
+for net_name, _ in ctx.nets:
+    net_names.add(net_name)
+for constant in CONSTANTS.values():
+    if constant not in net_names:
+        stop(f"the design has no {constant} to tie the free DSP lines to")
+
+tied = 0
+for block in sorted({site[:2] for site in site_of.values()}):
+    names = members(block)
+    for line, constant in CONSTANTS.items():
+        for number in range(4):
+            port = f"{line}{number}"
+            if any(nets_of(cells[name]).get(port) is not None for name in names):
+                continue
+            for name in names:
+                ctx.connectPort(constant, name, port)
+                tied += 1
+
 for name, source, target, _ in moves:
     count = max(len(ends[name]), 1)
     print(f"dsp_clocks: moved {name} on {clock[name]} from ({source[0] + source[2]}, {source[1]}) "
           f"to ({target[0] + target[2]}, {target[1]}), mean distance to its {len(ends[name])} connections "
           f"{cost(name, source) / count:.1f} to {cost(name, target) / count:.1f} tiles")
-print(f"dsp_clocks: {len(mixed)} DSP blocks held more than one clock, {len(moves)} multipliers moved")
+print(f"dsp_clocks: {len(mixed)} DSP blocks held more than one clock, {len(moves)} multipliers moved, "
+      f"{tied} free enable and reset inputs tied")

@@ -1,6 +1,6 @@
 # ============================================================================
 # dump_dsp_blocks.py
-# Write the lines and clock of every routed multiplier
+# Write the routed lines and clock of every multiplier
 # ============================================================================
 
 import os
@@ -17,6 +17,16 @@ for name, cell in ctx.cells:
     nets = {}
     for port, info in cell.ports:
         nets[port] = info.net.name if info.net is not None else "-"
+
+    # A line is written as the net routed to its pin, which is what the
+    # silicon sees, and a connected pin without that route is marked.
+    routed = {}
+    for port in LINE_PORTS:
+        bound = ctx.getBoundWireNet(ctx.getBelPinWire(cell.bel, port))
+        routed[port] = bound.name if bound is not None else "-"
+        if nets.get(port, "-") not in ("-", routed[port]):
+            routed[port] = f"{nets[port]}@unrouted"
+
     params = {}
     for key, value in cell.params:
         params[key] = str(value).strip()
@@ -26,7 +36,7 @@ for name, cell in ctx.cells:
                     if re.fullmatch(r"REG_\w+_CLK", key) and value != "NONE"})
     clocks = sorted({nets.get(port, "-") for port in ports})
     rows.append((loc.x - loc.z, loc.y, loc.z, name, cell.type, "+".join(clocks) or "-", "+".join(ports) or "-",
-                 [nets.get(port, "-") for port in LINE_PORTS]))
+                 [routed[port] for port in LINE_PORTS]))
 
 with open(out_path, "w") as out:
     out.write("\t".join(["block_x", "block_y", "z", "cell", "type", "clock", "clock_port"] + [port.lower() for port in LINE_PORTS]) + "\n")
