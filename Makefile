@@ -36,7 +36,7 @@ STAMP_rtl   := $(RTL)
 STAMP_synth := $(RTL) rtl/cells/ecp5_io_buffers.v Makefile flow/check_tool_log.py
 STAMP_pnr   := $(RTL) rtl/cells/ecp5_io_buffers.v $(LPF) Makefile flow/pnr_report.py flow/placement_png.py flow/route_launch.py flow/dump_placement.py \
                flow/dump_crossings.py flow/check_crossings.py $(CROSSINGS) flow/dsp_clocks.py flow/dump_dsp_blocks.py \
-               flow/check_dsp_blocks.py
+               flow/check_dsp_blocks.py flow/dump_cells.py
 
 # ---------------------------------------------------------------- test
 test: lint model-test pins report-check unit tb synth pack faults
@@ -224,13 +224,14 @@ NET_CHECKS := --spread 'clocks\.stop_at_(0|90|180|270)$$=0.4' --bound 'clocks\.t
 # for the run record; the target fails after writing them.
 pnr: $(BUILD)/synth/$(TOP).json $(BUILD)/stamp/pnr.sha
 	@mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/dsp_blocks.tsv $(PNR_DIR)/dsp_blocks.txt
+	rm -f $(PNR_DIR)/dsp_blocks.tsv $(PNR_DIR)/dsp_blocks.txt $(PNR_DIR)/cells.jsonl
 	status=0; \
 	PLACEMENT_OUT=$(PNR_DIR)/placement.tsv CROSSINGS_OUT=$(PNR_DIR)/crossings.tsv DSP_BLOCKS_OUT=$(PNR_DIR)/dsp_blocks.tsv \
+	CELLS_OUT=$(PNR_DIR)/cells.jsonl \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --pre-route flow/dsp_clocks.py \
 	  --post-route flow/route_launch.py --post-route flow/dump_placement.py --post-route flow/dump_crossings.py \
-	  --post-route flow/dump_dsp_blocks.py \
+	  --post-route flow/dump_dsp_blocks.py --post-route flow/dump_cells.py \
 	  --textcfg $(PNR_DIR)/$(TOP).config -q -l $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_launch.txt || status=$$?; \
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.tsv $(PNR_DIR)/placement.png; \
 	$(PYTHON) flow/check_crossings.py --table $(CROSSINGS) --paths $(PNR_DIR)/crossings.tsv \
