@@ -635,13 +635,29 @@ selected. A block that cannot be split fails the run. The moves come after
 the placer's refinement, so the moved multipliers are timed only by the
 report after routing, which each seed must meet.
 
-After routing, flow/dump_dsp_blocks.py writes the lines and the clock of
-every multiplier to dsp_blocks.tsv in the seed's folder, and
-flow/check_dsp_blocks.py fails the seed on a block with two clock nets, on a
-register clocked from a line other than CLK0 and on a line that carries two
-nets. Both take the clocks from the nets and the register settings, not from
-cell names. ``make pnr`` runs the check on every seed, and
-flow/seed_verdict.py counts a seed as met only when its DSP blocks are met.
-``make report-check`` runs the check on one good dump and on five that must
-fail: two clocks in one block, a register on CLK1, two enables on one line,
-a line that does not parse and a dump without multipliers.
+Every CE line of a multiplier must be high and every RST line low. The
+bitstream carries no enable selection for the product register, and none
+for its reset at the odd sites of a block, so the line that the product
+register takes in silicon is not known. dsp_mult ties CE0 to CE3 high and
+RST0 to RST3 low, and each multiplier loads its operands on every cycle. A
+unit that needs to know which products are valid pipelines the valid flag
+in the fabric beside the block, with the product's latency, and never gates
+the block. nextpnr keeps only the nets that a register selection it knows
+takes, so after placement CE1 to CE3 and RST1 to RST3 are open, and an open
+line reads whatever the unconfigured routing gives it. flow/dsp_clocks.py
+therefore connects every free CE line of a block to the VCC net and every
+free RST line to the GND net before routing.
+
+After routing, flow/dump_dsp_blocks.py writes the net routed to each line
+and the clock of every multiplier to dsp_blocks.tsv in the seed's folder,
+and flow/check_dsp_blocks.py fails the seed on a block with two clock nets,
+on a register clocked from a line other than CLK0, on a line that carries
+two nets, and on a CE line not routed from the VCC net or an RST line not
+routed from the GND net. Both take the clocks from the nets and the register
+settings, not from cell names. ``make pnr`` runs the check on every seed,
+and flow/seed_verdict.py counts a seed as met only when its DSP blocks are
+met. ``make report-check`` runs the check on one good dump and on eleven
+that must fail: two clocks in one block, a register on CLK1, two enables on
+one line, an operand strobe on CE1, an enable tied low, an open enable, an
+enable connected but not routed, a reset net, an open reset, a line that
+does not parse and a dump without multipliers.
