@@ -22,7 +22,7 @@ LINT_WAIVE := -Wno-DECLFILENAME -Wno-UNUSEDPARAM flow/lint.vlt
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v rtl/cells/ecp5_io_buffers.v
 
 .PHONY: all test lint model-test pins report-check unit tb tb-full tb-loop-full coverage synth pack unit-util pnr seeds floorplan ooc faults loop-study release clean FORCE \
-        netlist-smoke netlist-loop four-state release-full
+        netlist-smoke netlist-loop four-state release-full cell-settings
 
 all: test
 
@@ -59,6 +59,8 @@ pins:
 	for lpf in no_ball foreign_ball two_vccio unparsed; do \
 	  $(PYTHON) flow/expect_fail.py $(PYTHON) flow/pin_table.py tests/cases/pin_table/$$lpf.lpf; \
 	done
+
+CELL_CASE := --netlist tests/cases/cell_settings/netlist.json
 
 report-check:
 	$(PYTHON) flow/pnr_report.py --log tests/cases/pnr_report/good.log --nets tests/cases/pnr_report/good_nets.tsv $(NET_CHECKS)
@@ -98,6 +100,12 @@ report-check:
 	  flow/expect_fail.py $(PYTHON) flow/check_dsp_blocks.py \
 	  tests/cases/dsp_blocks/$(case).tsv;)
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/bad_dsp_blocks 2 1 2 3 4
+	$(PYTHON) flow/cell_settings.py $(CELL_CASE) --cells tests/cases/cell_settings/cells.jsonl \
+	  --config tests/cases/cell_settings/good.config > /dev/null
+	$(foreach case,differs malformed,$(PYTHON) flow/expect_fail.py $(PYTHON) flow/cell_settings.py $(CELL_CASE) \
+	  --cells tests/cases/cell_settings/cells.jsonl --config tests/cases/cell_settings/$(case).config;)
+	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/cell_settings.py $(CELL_CASE) \
+	  --cells tests/cases/cell_settings/cells_missing.jsonl --config tests/cases/cell_settings/good.config
 	@mkdir -p $(BUILD)/report-check/crossings
 	yosys -q -p "read_verilog tests/cases/crossings/two_clocks.v; synth_ecp5 -top two_clocks -json $(BUILD)/report-check/crossings/two_clocks.json"
 	CROSSINGS_OUT=$(BUILD)/report-check/crossings/paths.tsv nextpnr-ecp5 $(DEVICE) \
@@ -241,6 +249,14 @@ pnr: $(BUILD)/synth/$(TOP).json $(BUILD)/stamp/pnr.sha
 	  $(foreach pattern,$(LONGEST),--longest '$(pattern)') $(NET_CHECKS) --summary $(PNR_DIR)/summary.txt; \
 	test $$status -eq 0
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+
+# Every parameter of the vendor cells against the text configuration that the
+# bitstream of one seed is packed from. ecpunpack's reading of the bitstream
+# cannot stand in for it, because it decodes a setting spread over several
+# tiles in each tile alone.
+cell-settings:
+	$(PYTHON) flow/cell_settings.py --netlist $(BUILD)/synth/$(TOP).json --cells $(PNR_DIR)/cells.jsonl \
+	  --config $(PNR_DIR)/$(TOP).config --summary $(PNR_DIR)/cell_settings.txt
 
 # Every seed is reported; the committed seed and one other must meet.
 seeds: $(BUILD)/synth/$(TOP).json
