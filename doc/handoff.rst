@@ -333,3 +333,86 @@ Release commit    9cf5215 (release 1.1)
 Bitstream         build/pnr/seed2/card_top.bit
 SHA-256           069023ba13f31d17dfedcd7c6f08ee22656e2e5476cbbf4de114dc2c8b8263db
 ================  ================================================================
+
+9 Cell Settings in the Bitstream
+================================
+
+9.1 Comparison
+--------------
+
+nextpnr-ecp5 writes the settings of every cell as a text configuration, and
+ecppack packs it into the bitstream. Only the settings that the Trellis tile
+database names can reach the device. flow/cell_settings.py takes each
+parameter of each vendor cell in the synthesized netlist, and each pin that
+the RTL ties to a constant, and sets it beside the setting that the text
+configuration holds at the cell's site, or the tile's cleared value where
+nothing is written. DP16KD contents are compared word by word with the RAM
+data of the configuration. ``make cell-settings`` runs it on one seed after
+``make pnr`` and fails when a setting that the database holds differs from
+the netlist. ``make report-check`` runs it on a small case of four
+multipliers that passes and on three that must fail.
+
+On seed 2 of 7f783bc, 343 cells of 16 kinds were compared. Every setting that
+the database holds agrees with the netlist, except the modes of the edge
+clock bridge and of the global clock buffers, which nextpnr-ecp5 leaves
+cleared. ``make cell-settings`` therefore fails on this design.
+
+9.2 Settings Not Carried
+------------------------
+
+The parameters without a setting in the bitstream, and the two modes left
+cleared, are given in the following table with what the design does about
+each.
+
+================  ====================  ===============  ==============================  =============================================
+Cell              Parameter             Design value     In the bitstream                Dependence or effect
+================  ====================  ===============  ==============================  =============================================
+MULT18X18D (100)  REG_OUTPUT_CE         CE0              no setting                      None. Every CE line of every DSP block is
+                                                                                         routed from the VCC net, so the product
+                                                                                         register is enabled on any line (Clock and
+                                                                                         Reset Plan, section 6.5).
+MULT18X18D at     REG_OUTPUT_RST        RST0             no setting, carried at sites    None. Every RST line is routed from the GND
+sites 1 and 5                                            0 and 4 only                    net.
+(50)
+MULT18X18D (100)  REG_INPUTC_CE,        CE0, RST0        no setting                      None. The C register is not used
+                  REG_INPUTC_RST                                                         (REG_INPUTC_CLK NONE is carried) and C is
+                                                                                         tied low.
+MULT18X18D (100)  CAS_MATCH_REG,        FALSE, NONE,     no setting                      The database holds no bits for them, so the
+                  HIGHSPEED_CLK,        DISABLED                                         bitstream is the same for any value. The
+                  MULT_BYPASS           (defaults)                                       design uses no cascade, high-speed clock or
+                                                                                         bypass.
+EHXPLLL (2)       PLL_LOCK_DELAY        200 (default)    no setting                      LOCK asserts after the device's own delay.
+                                                                                         LOCK only releases the full-card reset
+                                                                                         (Clock and Reset Plan, section 4.1), so a
+                                                                                         different delay moves that release alone.
+DELAYG, layer     DEL_MODE,             ECLK_CENTERED,   no setting for the mode,        The receive delay is 11 taps, nextpnr's count
+and observation   DEL_VALUE             DELAY0           DEL_VALUE written as 11 taps    for the mode. Whether the vendor's mode gives
+data (16)                                                                                the same delay is not known, and the receive
+                                                                                         margins assume it (FPGA Interface
+                                                                                         Specification, section 3.6.1).
+DELAYG, antenna   DEL_MODE              USER_DEFINED     no setting                      None. The tap counts (0 and 40) are carried.
+lanes and clock                         (default)
+(17)
+ECLKBRIDGECS (1)  cell mode             ECLKBRIDGECS     ECLKBRIDGECS0.MODE cleared      Not known. If the cleared mode stops the
+                                                         (NONE)                          bridge, banks 2 and 3 receive no tx edge
+                                                                                         clock, core_clk does not run, and the core
+                                                                                         start fails with ALARM bit 7 at step 3 of
+                                                                                         section 4.1.
+DCCA (7, added    cell mode             DCCA             DCC mode cleared (NONE)         Not known. nextpnr-ecp5 0.11.1 writes no
+by nextpnr)                                                                              setting for a DCCA. If the cleared mode
+                                                                                         stopped a buffer, its global clock would not
+                                                                                         reach the fabric.
+================  ====================  ===============  ==============================  =============================================
+
+9.3 Pads at the Tile's Values
+-----------------------------
+
+A pad setting that the LPF does not give is carried at the tile's cleared
+value. For PULLMODE that value is DOWN, so the eleven LVCMOS pads (rst_n,
+spi_sck, spi_mosi, spi_cs_n, sync_in, status_led, alarm_n and irq_n) have the
+device's pull-down, while the LVDS pads and spi_miso are written without a
+pull. A floating rst_n therefore holds the card in reset, and a floating
+spi_cs_n selects the card, which then drives spi_miso. A board that shares
+spi_miso with other slaves must hold spi_cs_n high with a pull-up that
+overcomes the pull-down. ecpunpack reads the drive of the seven LVCMOS33
+outputs from the bitstream as 8 mA, and their slew rate is SLOW.
