@@ -22,7 +22,7 @@ LINT_WAIVE := -Wno-DECLFILENAME -Wno-UNUSEDPARAM flow/lint.vlt
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v rtl/cells/ecp5_io_buffers.v
 
 .PHONY: all test lint model-test pins report-check unit tb tb-full tb-loop-full coverage synth pack unit-util pnr seeds floorplan ooc faults loop-study release clean FORCE \
-        netlist-smoke netlist-loop four-state release-full
+        netlist-smoke netlist-loop four-state release-full cell-settings
 
 all: test
 
@@ -36,7 +36,7 @@ STAMP_rtl   := $(RTL)
 STAMP_synth := $(RTL) rtl/cells/ecp5_io_buffers.v Makefile flow/check_tool_log.py
 STAMP_pnr   := $(RTL) rtl/cells/ecp5_io_buffers.v $(LPF) Makefile flow/pnr_report.py flow/placement_png.py flow/route_launch.py flow/dump_placement.py \
                flow/dump_crossings.py flow/check_crossings.py $(CROSSINGS) flow/dsp_clocks.py flow/dump_dsp_blocks.py \
-               flow/check_dsp_blocks.py
+               flow/check_dsp_blocks.py flow/dump_cells.py
 
 # ---------------------------------------------------------------- test
 test: lint model-test pins report-check unit tb synth pack faults
@@ -59,6 +59,8 @@ pins:
 	for lpf in no_ball foreign_ball two_vccio unparsed; do \
 	  $(PYTHON) flow/expect_fail.py $(PYTHON) flow/pin_table.py tests/cases/pin_table/$$lpf.lpf; \
 	done
+
+CELL_CASE := --netlist tests/cases/cell_settings/netlist.json
 
 report-check:
 	$(PYTHON) flow/pnr_report.py --log tests/cases/pnr_report/good.log --nets tests/cases/pnr_report/good_nets.tsv $(NET_CHECKS)
@@ -94,9 +96,16 @@ report-check:
 	  --table tests/cases/crossings/table.tsv --paths tests/cases/crossings/$(case).tsv;)
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/bad_crossings 2 1 2 3 4
 	$(PYTHON) flow/check_dsp_blocks.py tests/cases/dsp_blocks/good.tsv > /dev/null
-	$(foreach case,two_clocks off_clk0 two_nets malformed empty,$(PYTHON) flow/expect_fail.py $(PYTHON) flow/check_dsp_blocks.py \
+	$(foreach case,two_clocks off_clk0 two_nets ce_strobe ce_low ce_open ce_unrouted rst_net rst_open malformed empty,$(PYTHON) \
+	  flow/expect_fail.py $(PYTHON) flow/check_dsp_blocks.py \
 	  tests/cases/dsp_blocks/$(case).tsv;)
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/bad_dsp_blocks 2 1 2 3 4
+	$(PYTHON) flow/cell_settings.py $(CELL_CASE) --cells tests/cases/cell_settings/cells.jsonl \
+	  --config tests/cases/cell_settings/good.config > /dev/null
+	$(foreach case,differs malformed,$(PYTHON) flow/expect_fail.py $(PYTHON) flow/cell_settings.py $(CELL_CASE) \
+	  --cells tests/cases/cell_settings/cells.jsonl --config tests/cases/cell_settings/$(case).config;)
+	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/cell_settings.py $(CELL_CASE) \
+	  --cells tests/cases/cell_settings/cells_missing.jsonl --config tests/cases/cell_settings/good.config
 	@mkdir -p $(BUILD)/report-check/crossings
 	yosys -q -p "read_verilog tests/cases/crossings/two_clocks.v; synth_ecp5 -top two_clocks -json $(BUILD)/report-check/crossings/two_clocks.json"
 	CROSSINGS_OUT=$(BUILD)/report-check/crossings/paths.tsv nextpnr-ecp5 $(DEVICE) \
@@ -223,13 +232,14 @@ NET_CHECKS := --spread 'clocks\.stop_at_(0|90|180|270)$$=0.4' --bound 'clocks\.t
 # for the run record; the target fails after writing them.
 pnr: $(BUILD)/synth/$(TOP).json $(BUILD)/stamp/pnr.sha
 	@mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/dsp_blocks.tsv $(PNR_DIR)/dsp_blocks.txt
+	rm -f $(PNR_DIR)/dsp_blocks.tsv $(PNR_DIR)/dsp_blocks.txt $(PNR_DIR)/cells.jsonl
 	status=0; \
 	PLACEMENT_OUT=$(PNR_DIR)/placement.tsv CROSSINGS_OUT=$(PNR_DIR)/crossings.tsv DSP_BLOCKS_OUT=$(PNR_DIR)/dsp_blocks.tsv \
+	CELLS_OUT=$(PNR_DIR)/cells.jsonl \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --pre-route flow/dsp_clocks.py \
 	  --post-route flow/route_launch.py --post-route flow/dump_placement.py --post-route flow/dump_crossings.py \
-	  --post-route flow/dump_dsp_blocks.py \
+	  --post-route flow/dump_dsp_blocks.py --post-route flow/dump_cells.py \
 	  --textcfg $(PNR_DIR)/$(TOP).config -q -l $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_launch.txt || status=$$?; \
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.tsv $(PNR_DIR)/placement.png; \
 	$(PYTHON) flow/check_crossings.py --table $(CROSSINGS) --paths $(PNR_DIR)/crossings.tsv \
@@ -239,6 +249,14 @@ pnr: $(BUILD)/synth/$(TOP).json $(BUILD)/stamp/pnr.sha
 	  $(foreach pattern,$(LONGEST),--longest '$(pattern)') $(NET_CHECKS) --summary $(PNR_DIR)/summary.txt; \
 	test $$status -eq 0
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+
+# Every parameter of the vendor cells against the text configuration that the
+# bitstream of one seed is packed from. ecpunpack's reading of the bitstream
+# cannot stand in for it, because it decodes a setting spread over several
+# tiles in each tile alone.
+cell-settings:
+	$(PYTHON) flow/cell_settings.py --netlist $(BUILD)/synth/$(TOP).json --cells $(PNR_DIR)/cells.jsonl \
+	  --config $(PNR_DIR)/$(TOP).config --summary $(PNR_DIR)/cell_settings.txt
 
 # Every seed is reported; the committed seed and one other must meet.
 seeds: $(BUILD)/synth/$(TOP).json
