@@ -109,7 +109,13 @@ module weight_path
   logic [3:0]  head_subband;
   logic [$clog2(SUBBAND_WORDS)-1:0] head_subband_word;
 
-  assign payload_start = in_valid && in_index == 12'd0;
+  // Decoded a cycle ahead from the release port, which equals
+  // in_valid && in_index == 0, so that the swap decision in the fold starts
+  // from a register.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) payload_start <= 1'b0;
+    else          payload_start <= rel_valid && rel_index == 12'd0;
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
