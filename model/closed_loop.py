@@ -67,6 +67,7 @@ MARGINS = {
 
 REG_CONTROL = 0x0001
 REG_ALARM = 0x0009
+REG_ALARM_MASK = 0x000A
 REG_LMS_STATUS = 0x000E
 REG_DELAY_MU = 0x000F
 REG_OBS_DISCARD = 0x001A
@@ -81,7 +82,7 @@ ALARM_DELAY = 1 << 8
 CORR_ALARM_DELAY = 1 << 16
 
 SPI_ACTIONS = ("calibrate", "lms_enable", "control_rmw", "mu", "p_threshold", "delay_mu", "reset",
-               "spi_read", "correction_pair", "release_offset")
+               "spi_read", "spi_write", "correction_pair", "release_offset")
 CONFIG_ACTIONS = ("calibrate", "lms_enable", "control_rmw", "mu", "p_threshold", "delay_mu")
 
 # A control_rmw reads CONTROL, writes it back and reads LMS_STATUS, and a
@@ -298,7 +299,7 @@ def parse_events(events, timeline, frames):
             raise LoopError(f"{what}: frame beyond the case")
 
         counts = {"calibrate": 0, "obs_crc": 0, "frontend_step": 3, "frontend_delay": 2,
-                  "transfer_reset": 3}
+                  "transfer_reset": 3, "spi_write": 2}
         expected = counts.get(action, 1)
         if len(args) != expected:
             raise LoopError(f"{what}: {action} takes {expected} arguments")
@@ -329,6 +330,11 @@ def parse_events(events, timeline, frames):
             args = [args[0], _number(args[1], what), _number(args[2], what)]
         elif action == "spi_read":
             args = [_number(args[0], what)]
+        elif action == "spi_write":
+            # only the alarm registers, which change no state of the loop
+            if _number(args[0], what) not in (REG_ALARM, REG_ALARM_MASK):
+                raise LoopError(f"{what}: a loop case writes only ALARM and ALARM_MASK")
+            args = [_number(args[0], what), _number(args[1], what)]
         elif action == "correction_pair":
             if not 0 <= _number(args[0], what) < adaptation.ANTENNAS * adaptation.SUBBANDS:
                 raise LoopError(f"{what}: correction_pair takes an entry from 0 to 127")
@@ -634,6 +640,9 @@ class ClosedLoop:
                 self.margins.add("config", arrival, f"{event.action} reaching dsp")
                 self._push(effect, self._config_write, event)
                 self._push(arrival, self._config_arrival, event)
+            elif event.action == "spi_write" and event.args[0] == REG_ALARM:
+                self.margins.add("alarm_clear", effect, f"ALARM write of frame {event.frame}")
+                self._push(effect, self._alarm_clear, event)
             elif event.action == "reset":
                 assert_ps = effect + TIMING["reset_assert_ps"]
                 label = f"{event.args[0]} reset of frame {event.frame}"
@@ -789,6 +798,14 @@ class ClosedLoop:
         elif event.action == "delay_mu":
             self.published.delay_mu = event.args[0]
             self._log(self._effect(event), REG_DELAY_MU, event.args[0])
+
+    def _alarm_clear(self, event):
+        # ALARM[8] sets again at once while a delay alarm stays set
+        published = self.published
+        if (event.args[1] & ALARM_DELAY and published.alarm_delay_seen
+                and not published.delay_alarm.any()):
+            published.alarm_delay_seen = False
+            self._log(self.queue_time, REG_ALARM, 0)
 
     def _config_arrival(self, event):
         now = self._effect(event) + TIMING["config_to_dsp_ps"]
@@ -1118,6 +1135,7 @@ class ClosedLoop:
         margins.refuse_near("fold_end", "word0", MARGINS["fold_end_ps"])
 
         margins.refuse_near("busy_check", "run_end", MARGINS["busy_cycles"] * DSP_PS)
+        margins.refuse_near("alarm_clear", "run_end", MARGINS["corr_update_ps"] + event)
         margins.refuse_near("dsp_reset", "decision", event)
         margins.refuse_near("dsp_ready", "t0", event)
         margins.refuse_near("config", "start", MARGINS["config_cycles"] * DSP_PS)
