@@ -724,6 +724,12 @@ module card_tb;
       fail($sformatf("counter %04x read %0d, expected 0", address, value));
   endtask
 
+  // ALARM_MASK writes, for the interrupt check of a loop case
+  bit          mask_writing;
+  longint      mask_write_from [$];
+  longint      mask_write_until [$];
+  logic [31:0] mask_write_value [$];
+
   task automatic run_event(case_event_t item);
     logic [31:0] value;
     logic [7:0]  status;
@@ -819,7 +825,9 @@ module card_tb;
       "spi_write": begin
         logic [14:0] address = 15'(parse_number(item.args[0]));
         logic [31:0] data    = 32'(parse_number(item.args[1]));
+        mask_writing = address == REG_ALARM_MASK;
         spi.write_reg(address, data, status);
+        mask_writing = 1'b0;
         $display("[%0t] write %04x = %08x status %02x", $time, address, data, status);
         if (address inside {[REG_HOST_WEIGHT : REG_HOST_WEIGHT + 15'h3FF]}) begin
           if (status == STATUS_OK) staging[address - REG_HOST_WEIGHT] = data;
@@ -827,6 +835,11 @@ module card_tb;
             fail($sformatf("staging write %04x ended with %02x", address, status));
         end else if (status != STATUS_OK) begin
           fail($sformatf("write of %04x ended with %02x", address, status));
+        end else if (address == REG_ALARM_MASK) begin
+          config_value[address] = data;
+          mask_write_from.push_back(start);
+          mask_write_until.push_back($time);
+          mask_write_value.push_back(data);
         end else if (address == REG_STAT_SYMBOLS) begin
           stat_k_from.push_back(start + WRITE_EFFECT_PS);
           stat_k_value.push_back(int'(data[3:0]));
@@ -2727,6 +2740,10 @@ module card_tb;
   int     pair_entry = -1;
   longint pair_issue;
 
+  // reads that ended with 8'hA0, in model time, by address
+  longint      pin_read_time  [int][$];
+  logic [31:0] pin_read_value [int][$];
+
   // issue is when the card sees addr[0]
   function automatic void check_loop_read(logic [14:0] address, logic [31:0] value, logic [7:0] status,
                                           longint issue);
@@ -2757,6 +2774,8 @@ module card_tb;
       fail($sformatf("read of %s at %0d ps ended with %02x", register_name(int'(address)), issue, status));
       return;
     end
+    pin_read_time[int'(address)].push_back(issue - loop_time_zero);
+    pin_read_value[int'(address)].push_back(value);
     if (address == REG_CONTROL) value = value & 32'h3;
     // The model follows only the delay bit of ALARM.
     if (address == REG_ALARM) value = value & ALARM_DELAY;
@@ -2915,6 +2934,7 @@ module card_tb;
     $display("loop: %0d correction transfers matched, %0d not in the model, corr_update %0d to %0d ps after the model's end, %0d delay words matched",
              transfers_matched, transfers_extra, transfer_delay_min, transfer_delay_max, delay_words_matched);
     check_transfer_phases();
+    check_fold_batch();
     outcome_checks();
     $display("loop: %0d register reads (%0d after updates, %0d in rotation), %0d ended with a1 in a dsp reload",
              loop_reads, alarm_reads_done, rotation_reads, loop_reads_unavailable);
@@ -3240,12 +3260,18 @@ module card_tb;
 
   // A subband that is not updated keeps its alarm, also when delta turns
   // it. With DELAY_MU never written nonzero every delay word is zero, and
-  // ALARM bit 8 ends set exactly when an update set a delay alarm.
+  // unless the host clears ALARM, bit 8 ends set exactly when an update set a
+  // delay alarm.
   function automatic void check_delay_words();
     bit delay_on = 1'b0;
     bit any_delay_alarm = 1'b0;
+    bit alarm_cleared = 1'b0;
     int kept = 0;
-    foreach (events[i]) if (events[i].action == "delay_mu" && events[i].args[0].atoi() != 0) delay_on = 1'b1;
+    foreach (events[i]) begin
+      if (events[i].action == "delay_mu" && events[i].args[0].atoi() != 0) delay_on = 1'b1;
+      if (events[i].action == "spi_write" && parse_number(events[i].args[0]) == longint'(REG_ALARM))
+        alarm_cleared = 1'b1;
+    end
     for (int k = 0; k < update_outcomes.size(); k++) begin
       int j = previous_update(k);
       outcome_t item = outcomes[update_outcomes[k]];
@@ -3262,7 +3288,7 @@ module card_tb;
                            item.symbol));
         end
     end
-    if (timelines.exists(int'(REG_ALARM))
+    if (timelines.exists(int'(REG_ALARM)) && !alarm_cleared
         && ((timelines[int'(REG_ALARM)].at(64'h7fff_ffff_ffff_ffff) & ALARM_DELAY) != 0) != any_delay_alarm)
       fail($sformatf("ALARM bit 8 ends at %0d in the model, and an update set a delay alarm: %0d",
                      (timelines[int'(REG_ALARM)].at(64'h7fff_ffff_ffff_ffff) & ALARM_DELAY) != 0, any_delay_alarm));
@@ -3285,6 +3311,92 @@ module card_tb;
     if (hits < least) fail($sformatf("%0d corrections at the phase limit, at least %0d expected", hits, least));
   endfunction
 
+  // When the calibration forms K for an antenna, a subband whose alarm is
+  // set, and every subband of an antenna whose delay alarm is set, keeps
+  // its CALIBRATION entry, and those alarms stay set. Every other loaded
+  // subband takes the new K. The model's registers are judged, and then the
+  // card's own reads after the calibration: each CALIBRATION read of a kept
+  // entry and each CORR_ALARM read of the antenna.
+  function automatic void check_calibration_kept(bit judge);
+    RegisterTimeline status = timelines[int'(REG_LMS_STATUS)];
+    int kept = 0;
+    int replaced = 0;
+    int unchanged = 0;
+    int entry_reads = 0;
+    int alarm_reads = 0;
+    string reason;
+    for (int i = 1; i < status.times.size(); i++) begin
+      longint from = status.times[i];
+      longint ending = 64'h7fff_ffff_ffff_ffff;
+      if (status.values[i] != 32'd1) continue;
+      for (int j = i + 1; j < status.times.size(); j++) if (status.values[j] == 32'd0) begin
+        ending = status.times[j];
+        break;
+      end
+      foreach (outcomes[k]) begin
+        int          a = outcomes[k].antenna;
+        int          alarm_address = int'(REG_CORR_ALARM) + a;
+        longint      formed = outcomes[k].end_ps;
+        logic [31:0] alarms;
+        if (outcomes[k].outcome != "finish" || formed <= from || formed > ending) continue;
+        alarms = timelines[alarm_address].at(formed);
+        $display("calibration: antenna %0d forms K at %0d ps of model time with CORR_ALARM %05x", a, formed,
+                 alarms);
+
+        for (int s = 0; s < SUBBANDS; s++) begin
+          int          address = int'(REG_CALIBRATION) + 16 * a + s;
+          logic [31:0] old_entry = timelines[address].at(from);
+          logic [31:0] new_entry = timelines[address].at(ending);
+          if (alarms[s] || (alarms & CORR_ALARM_DELAY) != 0) begin
+            kept++;
+            reason = alarms[s] ? "its alarm" : "the delay alarm";
+            $display("calibration: antenna %0d subband %0d keeps K for %s, %08x before the calibration, %08x after it", a, s, reason,
+                     old_entry, new_entry);
+            if (judge && new_entry != old_entry)
+              fail($sformatf("CALIBRATION entry %0d changed from %08x to %08x in the model's calibration from %0d ps, with %s set",
+                             16 * a + s, old_entry, new_entry, from, reason));
+            if (pin_read_time.exists(address))
+              foreach (pin_read_time[address][r])
+                if (pin_read_time[address][r] > ending) begin
+                  entry_reads++;
+                  if (judge && pin_read_value[address][r] != old_entry)
+                    fail($sformatf("read of CALIBRATION entry %0d at %0d ps of model time gave %08x, %08x before the calibration, with %s set",
+                                   16 * a + s, pin_read_time[address][r], pin_read_value[address][r], old_entry, reason));
+                end
+          end else if (!subband_empty(outcomes[k].symbol, s)) begin
+            replaced++;
+            if (new_entry == old_entry) unchanged++;
+          end
+        end
+
+        if (alarms == 0) continue;
+        foreach (update_outcomes[u]) begin
+          outcome_t    item = outcomes[update_outcomes[u]];
+          logic [31:0] word = {15'd0, item.delay_alarm, item.alarm_word};
+          if (item.antenna != a || item.end_ps <= formed) continue;
+          if (judge && (word & alarms) != alarms)
+            fail($sformatf("update of antenna %0d at symbol %0d leaves CORR_ALARM %05x in the model, %05x was set when K was formed",
+                           a, item.symbol, word, alarms));
+        end
+        if (pin_read_time.exists(alarm_address))
+          foreach (pin_read_time[alarm_address][r])
+            if (pin_read_time[alarm_address][r] > ending) begin
+              alarm_reads++;
+              if (judge && (pin_read_value[alarm_address][r] & alarms) != alarms)
+                fail($sformatf("read of CORR_ALARM of antenna %0d at %0d ps of model time gave %05x, %05x was set when K was formed",
+                               a, pin_read_time[alarm_address][r], pin_read_value[alarm_address][r], alarms));
+            end
+      end
+    end
+    $display("calibration: %0d entries kept for a set alarm, %0d read back after the calibration, %0d CORR_ALARM reads after it, %0d entries replaced of which %0d unchanged",
+             kept, entry_reads, alarm_reads, replaced, unchanged);
+    if (!judge) return;
+    if (kept == 0 || entry_reads == 0 || alarm_reads == 0)
+      fail("calibration kept check without an entry kept for a set alarm and read back after the calibration");
+    if (unchanged > 0)
+      fail($sformatf("%0d CALIBRATION entries that the calibration replaces keep their value", unchanged));
+  endfunction
+
   function automatic void outcome_checks();
     int stride;
     int least;
@@ -3304,7 +3416,153 @@ module card_tb;
     if (has_delay || $test$plusargs("settle_deg")) check_settle(real_plusarg("settle_deg", 0.0));
     check_step(real_plusarg("step_deg", 0.0), $value$plusargs("step_from=%d", first) ? first : 0);
     if ($value$plusargs("update_stride=%d", stride)) check_rotation(stride);
+    check_calibration_kept($test$plusargs("calibration_kept"));
+    check_irq($test$plusargs("irq_states"));
   endfunction
+
+  // ==========================================================================
+  // Interrupt against ALARM bit 8
+  // ==========================================================================
+
+  // irq_n is low exactly while ALARM & ALARM_MASK is not zero, and alarm_n
+  // while ALARM is. The model follows bit 8 of ALARM only, so irq_n is
+  // judged while the mask holds no other bit, and alarm_n only while bit 8 is
+  // set. Every 500 ns outside 2 us of a change of the model's bit 8 and
+  // outside a mask write frame, the pins are compared, and the samples are
+  // counted by state: bit 8 set or clear, masked or not.
+  localparam longint IRQ_SAMPLE_PS = 500_000;
+  localparam string  IRQ_STATES [4] = '{"set masked", "set unmasked", "clear unmasked", "clear masked"};
+
+  int          irq_samples [string];
+  int          irq_errors;
+
+  task automatic irq_monitor();
+    forever begin
+      #(IRQ_SAMPLE_PS);
+      if (reader_stop) return;
+      if (timelines.exists(int'(REG_ALARM))) begin
+        RegisterTimeline alarm = timelines[int'(REG_ALARM)];
+        longint      t = $time - loop_time_zero;
+        logic [31:0] mask = 32'd0;
+        bit          writing = mask_writing;
+        foreach (mask_write_from[i]) begin
+          if ($time >= mask_write_from[i] && $time <= mask_write_until[i] + 2 * CTRL_PERIOD_PS) writing = 1'b1;
+          if ($time > mask_write_until[i] + 2 * CTRL_PERIOD_PS) mask = mask_write_value[i];
+        end
+        if (t >= 0 && !writing && (mask & ~ALARM_DELAY) == 0
+            && alarm.changes_between(t - READ_WINDOW_PS, t + READ_WINDOW_PS) == 0) begin
+          bit    set = (alarm.at(t) & ALARM_DELAY) != 0;
+          bit    low = set && mask[8];
+          string state = {set ? "set" : "clear", mask[8] ? " unmasked" : " masked"};
+          irq_samples[state]++;
+          if (irq_n !== !low || (set && alarm_n !== 1'b0)) begin
+            if (irq_errors++ < 4)
+              fail($sformatf("irq_n %b, alarm_n %b at %0d ps of model time with ALARM bit 8 %0d and ALARM_MASK %03x",
+                             irq_n, alarm_n, t, set, mask));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic void check_irq(bit judge);
+    string counts = "";
+    foreach (IRQ_STATES[i])
+      counts = {counts, $sformatf(", %s %0d", IRQ_STATES[i], irq_samples.exists(IRQ_STATES[i]) ? irq_samples[IRQ_STATES[i]] : 0)};
+    $display("irq: samples by ALARM bit 8 and mask%s, %0d wrong", counts, irq_errors);
+    if (judge)
+      foreach (IRQ_STATES[i])
+        if (!irq_samples.exists(IRQ_STATES[i]))
+          fail({"irq check without a sample with ALARM bit 8 ", IRQ_STATES[i]});
+  endfunction
+
+  // ==========================================================================
+  // Fold request against a correction batch
+  // ==========================================================================
+
+  // +fold_batch_sweep raises a fold request in cycle k of the k-th
+  // correction batch, counted from the first cycle of corr_busy, so that
+  // fold pending first reads 1 in that cycle, and walks k over every cycle
+  // of the batch, again and again. The request is the commit request edge of
+  // weight_fold, forced for one core cycle with the commit request itself low,
+  // so no commit handshake follows. No fold may start while the batch is
+  // written, so the request joins the fold that the batch starts, and the
+  // frames and transfers must match the model, which has the batch alone.
+  int fold_batch_hits [int];
+  int fold_batch_length;
+  int fold_batch_requests;
+  int fold_batch_writes [int];
+
+`ifdef NETLIST
+  function automatic void check_fold_batch();
+    if ($test$plusargs("fold_batch_sweep")) fail("fold_batch_sweep needs weight_fold by name");
+  endfunction
+`else
+  int batch_cycle = -1;
+  int batch_target = -1;
+  int batch_aimed = -1;
+  bit batch_forced;
+
+  // sampled mid-cycle, and forced from there to the next mid-cycle
+  always @(negedge dut.core_clk) begin
+    if (batch_forced) begin
+      release dut.weighting.fold.request_rise;
+      batch_forced = 1'b0;
+    end
+    if (loop_case && $test$plusargs("fold_batch_sweep") && dut.frame_rst === 1'b0 && dut.core_rst === 1'b0) begin
+      int upcoming;
+      batch_cycle = (dut.corr_busy === 1'b1) ? batch_cycle + 1 : -1;
+      upcoming = (dut.adaptation.link.writing === 1'b1) ? batch_cycle + 1 :
+                 (dut.corr_busy === 1'b0 && dut.adaptation.link.req_seen === 1'b1
+                  && dut.adaptation.link.acknowledge === 1'b0) ? 0 : -1;
+      if (dut.corr_busy === 1'b1 && dut.weighting.fold.fold_start === 1'b1)
+        fail($sformatf("fold started at %0d ps in cycle %0d of a correction batch", $time, batch_cycle));
+
+      if (batch_cycle >= 0 && batch_cycle == batch_aimed) begin
+        if (dut.weighting.fold.fold_pending === 1'b1 && dut.weighting.fold.folding === 1'b0
+            && dut.weighting.fold.swap_pending === 1'b0)
+          fold_batch_hits[batch_cycle]++;
+        else
+          fail($sformatf("fold request aimed at cycle %0d of a correction batch at %0d ps found fold pending %b, folding %b, swap pending %b",
+                         batch_aimed, $time, dut.weighting.fold.fold_pending, dut.weighting.fold.folding,
+                         dut.weighting.fold.swap_pending));
+        batch_aimed = -1;
+      end
+      if (dut.corr_busy === 1'b1 && dut.adaptation.link.writing === 1'b0) fold_batch_length = batch_cycle + 1;
+      if (batch_cycle >= 0 && dut.weighting.fold.corr_wr_en === 1'b1) fold_batch_writes[batch_cycle] = 1;
+
+      if (upcoming < 0 && batch_cycle < 0) begin
+        batch_target = -1;
+      end else if (upcoming == 0 && batch_target == -1) begin
+        batch_target = (fold_batch_length > 0) ? fold_batch_requests % fold_batch_length : 0;
+        fold_batch_requests++;
+      end
+      if (upcoming >= 0 && upcoming == batch_target) begin
+        force dut.weighting.fold.request_rise = 1'b1;
+        batch_forced = 1'b1;
+        batch_aimed  = batch_target;
+        batch_target = -2;
+      end
+    end
+  end
+
+  function automatic void check_fold_batch();
+    string missed = "";
+    string landed = "";
+    string writes = "";
+    if (!$test$plusargs("fold_batch_sweep")) return;
+    for (int k = 0; k < fold_batch_length; k++) begin
+      if (!fold_batch_hits.exists(k)) missed = {missed, $sformatf(" %0d", k)};
+      else landed = {landed, $sformatf(" %0d:%0d", k, fold_batch_hits[k])};
+      if (fold_batch_writes.exists(k)) writes = {writes, $sformatf(" %0d", k)};
+    end
+    $display("fold batch: %0d batches of %0d cycles with corr_busy, corr_wr_en in cycles%s", fold_batch_requests,
+             fold_batch_length, writes);
+    $display("fold batch: requests landed in cycle:times%s", landed);
+    if (fold_batch_length == 0) fail("fold_batch_sweep saw no correction batch");
+    else if (missed != "") fail({"no fold request landed in cycle", missed, " of a correction batch"});
+  endfunction
+`endif
 
   // ==========================================================================
   // Resets inside a correction transfer
@@ -4162,6 +4420,7 @@ module card_tb;
     if (loop_case)
       fork
         loop_frame_monitor();
+        irq_monitor();
         begin
           loop_reader();
           reader_done = 1'b1;

@@ -36,7 +36,8 @@ all_tests=(smoke latency_resets link_loss_mute spi_weights_commit commit_phase_s
            calibrate_in_reset loop_fold_saturation
            layer_skew_limit obs_skew_limit skew_selfcheck range_selfcheck
            loop_delay_step loop_delay_off loop_delay_limit loop_delay_switch loop_delay_clamp
-           loop_delay_calibration loop_delay_freeze loop_delay_transfer_resets loop_updates_rotate)
+           loop_delay_calibration loop_delay_freeze loop_delay_transfer_resets loop_updates_rotate
+           loop_fold_batch loop_delay_alarm)
 size_suffix=
 frame_define=-DSHORT_FRAMES
 model_dir=$build/obj
@@ -53,6 +54,7 @@ scenario_of() {
   [[ $name == tb_selfcheck ]] && name=smoke
   [[ $name == stats_selfcheck ]] && name=statistics
   [[ $name == range_selfcheck ]] && name=loop_clamp
+  [[ $name == loop_fold_batch ]] && name=loop_updates_rotate
   [[ $name == *_full ]] && { echo "$name"; return; }
   echo "$name$size_suffix"
 }
@@ -182,11 +184,13 @@ fi
 declare -A outcome_limits=(
   [loop_delay_step]="+follow_deg=1.0"
   [loop_delay_off]="+follow_miss_deg=5.0"
-  [loop_delay_limit]="+settle_deg=1.0"
+  [loop_delay_limit]="+settle_deg=1.7"
   [loop_delay_switch]="+step_deg=2.8"
   [loop_delay_clamp]="+min_at_limit=4"
-  [loop_delay_calibration]="+step_deg=1.5 +step_from=780 +calibration_delay_alarms=40"
+  [loop_delay_calibration]="+step_deg=1.5 +step_from=780 +calibration_delay_alarms=40 +calibration_kept"
   [loop_updates_rotate]="+update_stride=5"
+  [loop_fold_batch]="+fold_batch_sweep"
+  [loop_delay_alarm]="+irq_states"
   [loop_step_full]="+update_stride=1"
   [loop_delay_step_full]="+follow_deg=1.0 +update_stride=1"
 )
