@@ -278,7 +278,8 @@ $(BUILD)/ooc/%/summary.txt: $(BUILD)/stamp/rtl.sha
 
 # ---------------------------------------------------------------- planted faults
 faults:
-	$(PYTHON) flow/plant_faults.py run --table tests/cases/faults.tsv --work $(BUILD)/faults --jobs 6
+	$(PYTHON) flow/plant_faults.py run --table tests/cases/faults.tsv --directed tests/cases/directed_faults.tsv \
+	  --work $(BUILD)/faults --jobs 6
 
 # ---------------------------------------------------------------- studies and release
 STUDY_JOBS ?= 6

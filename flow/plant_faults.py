@@ -113,6 +113,7 @@ CHECKS = {
     "loop_transfer_resets": (["tb/run_tests.sh", "{work}/build/tb", "loop_transfer_resets"],
                              r"^FAIL loop_transfer_resets"),
     "loop_delay_limit": (["tb/run_tests.sh", "{work}/build/tb", "loop_delay_limit"], r"^FAIL loop_delay_limit"),
+    "loop_fold_batch": (["tb/run_tests.sh", "{work}/build/tb", "loop_fold_batch"], r"^FAIL loop_fold_batch"),
     "unit_fft": (["tb/unit/run_fft.sh", "{work}/build/unit"], r"^FAIL"),
     "unit_lms": (["tb/unit/run_lms.sh", "{work}/build/unit"], r"^FAIL"),
     "pins": ([sys.executable, "flow/check_pins.py", "constraints/card.lpf"], r"^check_pins: "),
@@ -234,16 +235,32 @@ def run_one(row, work_root):
     return row, True, "caught"
 
 
-def run(args):
-    table = read_table(args.table)
+def active_rows(table):
     for row in table:
         if row["status"] not in ("active", "equivalent", "gap"):
             sys.exit(f"plant_faults: {row['id']} has an unknown status '{row['status']}'")
         if row["status"] != "active":
             print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}: listed as {row['status']}, not run")
-    rows = [row for row in table if row["status"] == "active"]
+    return [row for row in table if row["status"] == "active"]
+
+
+def run(args):
+    rows = active_rows(read_table(args.table))
     if len(rows) < 3 or not any(row["file"].startswith(("constraints/", "flow/", "Makefile")) for row in rows):
         sys.exit("plant_faults: the table needs at least three active faults, one in constraints or flow")
+    # Directed faults are written by hand against one check each. They are
+    # run with the drawn ones but never count towards the draw.
+    if args.directed:
+        directed = active_rows(read_table(args.directed))
+        ids = {row["id"] for row in rows}
+        if not directed or any(row["id"] in ids or row["check"] not in CHECKS for row in directed):
+            sys.exit(f"plant_faults: {args.directed} needs active rows with ids of their own and known checks")
+        rows += directed
+    if args.only:
+        unknown = set(args.only) - {row["id"] for row in rows}
+        if unknown:
+            sys.exit(f"plant_faults: no active fault {', '.join(sorted(unknown))}")
+        rows = [row for row in rows if row["id"] in args.only]
     work_root = pathlib.Path(args.work).resolve()
     work_root.mkdir(parents=True, exist_ok=True)
     failures = 0
@@ -267,5 +284,7 @@ run_parser = commands.add_parser("run")
 run_parser.add_argument("--table", required=True)
 run_parser.add_argument("--work", required=True)
 run_parser.add_argument("--jobs", type=int, default=4)
+run_parser.add_argument("--directed", help="table of faults written by hand, run beside the drawn ones")
+run_parser.add_argument("--only", action="append", help="run this fault only (repeatable)")
 arguments = parser.parse_args()
 {"draw": draw, "run": run}[arguments.command](arguments)
