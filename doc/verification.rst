@@ -327,6 +327,9 @@ mu <m>                MU written
 delay_mu <d>          DELAY_MU written
 p_threshold <p>       P_THRESHOLD written
 spi_read <addr>       register read, judged against registers.txt
+spi_write <addr> <d>  ALARM or ALARM_MASK written, the only registers that a
+                      loop case writes this way. A write of ALARM bit 8
+                      clears it in the model unless a delay alarm is set
 correction_pair <e>   CORRECTION_I and then CORRECTION_Q of entry e read in
                       two frames
 reset <domain>        RESET written, and a register access forced in the first
@@ -449,6 +452,7 @@ observation marker missing after a      observation marker or CRC   100 ns
 later frame                             end
 RELEASE_OFFSET reaching the release,    last payload read and next  100 ns
 timer reload                            payload word 0 read
+ALARM write taking effect               engine end                  900 ns
 two SPI events                          each other                  16 µs
 ======================================  ==========================  ============
 
@@ -544,9 +548,9 @@ holds               none                 From 20 µs after LMS_STATUS rises in r
 delay words         none                 With DELAY_MU never written nonzero, every delay word
                                          and delay alarm of outcomes.txt is zero. A subband
                                          that is empty in an update's capture keeps its alarm
-                                         bit. ALARM bit 8 ends set exactly when an update set a
-                                         delay alarm, and then alarm_n is low and status LED
-                                         3 lit at the end.
+                                         bit. Unless the case writes ALARM, bit 8 ends set
+                                         exactly when an update set a delay alarm, and then
+                                         alarm_n is low and status LED 3 lit at the end.
 follow              +follow_deg=x,       A subband loaded again after being empty is updated
                     +follow_miss_deg=y   by each update that sees it loaded, c1 = c0 +
                                          round_m(e - c0), so its need is e = c0 + (c1 - c0)
@@ -578,6 +582,23 @@ limit               +min_at_limit=n      At least n corrections are left beyond 
                                          updates.
 calibration alarms  +calibration_delay   The delay alarms, one bit per antenna, are h at the
                     _alarms=h            start of every calibration after the first.
+calibration kept    +calibration_kept    When a calibration forms K of an antenna, every
+                                         subband whose CORR_ALARM bit is set, and every
+                                         subband when its delay alarm is set, keeps its
+                                         CALIBRATION entry in registers.txt and in every read
+                                         of the entry after the calibration. Those CORR_ALARM
+                                         bits stay set in every later update of the antenna
+                                         and in every CORR_ALARM read of it after the
+                                         calibration. Every other subband that is loaded
+                                         takes a new entry. At least one kept entry and one
+                                         CORR_ALARM read must be judged.
+interrupt           +irq_states          In every case that publishes ALARM, every 500 ns
+                                         outside 2 µs of a change of bit 8 in registers.txt
+                                         and outside an ALARM_MASK write, while the mask holds
+                                         no bit but bit 8: irq_n is low exactly when bit 8 is
+                                         set and unmasked, and alarm_n is low while bit 8 is
+                                         set. The plusarg requires samples in all four states
+                                         of the bit and its mask.
 ==================  ===================  =======================================================
 
 The limits that run_tests.sh gives are listed in the following table with
@@ -591,7 +612,8 @@ loop_delay_step_full                                        Card, Design Review,
 loop_delay_off              follow beyond 5°                without the term the returning subbands of
                                                             antenna 3 keep the phase they had before the
                                                             2.5 ns step, 9.4° from the need at subband 15
-loop_delay_limit            settle 1°                       the design review, finding D1
+loop_delay_limit            settle 1.7°                     the noise of the settled figure over five noise
+                                                            seeds (section 3.2.9)
 loop_delay_switch           step 2.8°                       one update's turn at DELAY_MU 3 is at most
                                                             7.5 (1/4 x 1.27° + 0.044°) = 2.71° for the
                                                             2.5 ns slope, the last term being a turn
@@ -602,9 +624,14 @@ loop_delay_switch           step 2.8°                       one update's turn a
 loop_delay_clamp            limit 4                         the two empty subbands reach the clamp in at
                                                             least two updates
 loop_delay_calibration      step 1.5° from symbol 780,      the loop has settled before the calibration at
-                            alarms 40                       frame 800, and a return towards unity would
+                            alarms 40, calibration kept     frame 800, and a return towards unity would
                                                             step by several degrees. Antenna 6 is beyond
-                                                            DELAY_LIMIT
+                                                            DELAY_LIMIT, so its delay alarm and the alarms
+                                                            of subbands 1 and 14 are set when its K is
+                                                            formed, and the case reads its 16 entries
+                                                            before the calibration
+loop_delay_alarm            interrupt states                the case sets bit 8 with the mask clear, unmasks
+                                                            it, clears it and sets it again
 loop_updates_rotate         stride 5                        an update of 1,600 dsp cycles takes one capture
                                                             in five at 360 dsp cycles a symbol
                                                             (specification 7.5)
@@ -612,6 +639,64 @@ loop_step_full,             stride 1                        an update ends 471 c
 loop_delay_step_full                                        capture's busy check at full size (design
                                                             review finding D2)
 ==========================  ==============================  ===============================================
+
+3.2.9 Settle limit of loop_delay_limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The settle check compares the last correction of a subband with a need that
+is formed from the correction before the first delay, so its figure carries
+the noise of two single updates. At mu 1/2 each update moves halfway to the
+need of one capture. The limit is therefore taken from the spread of the
+figure over noise seeds. The case was generated with seeds 20 to 24 in place
+of its own seed 19, and the figures were taken from outcomes.txt with the
+rules of the check. On seeds 21 to 23 antenna 2 ends with the alarm of a
+subband whose need lies between 19.5° and 20.5°, which the check does not
+judge, so the model's expectation on the alarm antennas was left out for
+these runs. The figures of the judged subbands are given below.
+
+======  =======  ========  =======  ========
+Seed    Judged   Mean      RMS      Largest
+======  =======  ========  =======  ========
+19      25       +0.142°   0.384°   0.880°
+20      23       +0.051°   0.356°   0.679°
+21      23       +0.151°   0.465°   0.954°
+22      24       -0.012°   0.309°   0.670°
+23      23       -0.002°   0.412°   1.012°
+24      23       +0.079°   0.482°   1.309°
+======  =======  ========  =======  ========
+
+Over seeds 20 to 24 the 116 judged subbands have a mean of +0.053° and a
+standard deviation of 0.408°. The limit is 1.7°, 4.2 standard deviations,
+which a normal spread of 25 subbands exceeds in fewer than one seed in a
+thousand. It lies 0.39° above the largest figure seen. The former limit of
+1° was passed by 0.12° on seed 19 and missed on seeds 23 and 24. The limit
+still fails the slope left by the fault of design review finding D1, 2.7° on
+subbands 2 to 13 after a 5 ns step, and the settled error of the loop without
+noise is judged by the loop study.
+
+3.2.10 Fold request against a correction batch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fold latches the copy bits of the correction table at its start, and each
+correction write chooses its copy two cycles ahead, from corr_addr_ahead in
+the cycle before corr_wr_en. No fold may therefore start while a batch is
+written (specification section 8, step 3). A host commit cannot be placed on
+a core cycle over SPI, so loop_fold_batch runs the case of
+loop_updates_rotate with ``+fold_batch_sweep``, which forces request_rise of
+weight_fold high for one core cycle, with the commit request itself low so
+that no commit handshake follows. Fold pending then first reads 1 in cycle k
+of the k-th batch, counted from the first cycle of corr_busy, and k walks
+over the 22 cycles of corr_busy again and again. The 16 corrections are
+written with corr_wr_en in cycles 2 to 17, so the requests land before, on
+and after the lookup of every write.
+
+The request must join the fold that the batch starts (Interface
+Specification, section 7, correction update against a fold), so every frame
+and transfer must match the model, which has the batch alone. The test also
+fails when fold_start rises while corr_busy is high and when a cycle of the
+batch was not hit. A request one cycle after corr_busy would meet the fold
+start of the batch and give one more fold, and one before it would start a
+fold with the old table, so neither is placed.
 
 3.3 Directed timing cases
 -------------------------
@@ -1046,6 +1131,11 @@ loop_transfer_resets   20 dsp and 20 core resets,   every frame and transfer bit
                        correction request, 1,126    every phase hit by each
                        frames (section 3.2.7)       domain, the three tables
                                                     agree
+loop_fold_batch        loop_updates_rotate case,    every frame and transfer bit  8          \-           pass
+                       a fold request forced into   for bit, no fold start with               (section
+                       each of the 22 cycles of     corr_busy high, every cycle               6.10)
+                       corr_busy in turn (section   hit
+                       3.2.10)
 loop_offset_change     sync_in moved 25 cycles,     every frame and transfer bit  4.1, 4.2,  \-           pass
                        then RELEASE_OFFSET 160 to   for bit, 22 updates after     7.5
                        185, while the loop adapts   the write, marker gaps
@@ -1148,10 +1238,17 @@ loop_delay_switch           term off, subbands 0, 1, 14     no correction step b
 loop_delay_clamp            mu 1/2, 7° step on antenna 1,   the turned subbands clamped at  7.7.4         D3        pass
                             subbands 14 and 15 empty, 4 ns  20° with their alarms kept,
                             drift, 1,160 frames             every correction in range
-loop_delay_calibration      antenna 2 at 2.5 ns, antenna 6  delta, pending turn and delay   7.3.3, 7.7.3  \-        pass
-                            at 6.25 ns, calibration in      alarms kept through it, no
-                            service with LMS on, 1,400      step beyond 1.5° after it
-                            frames
+loop_delay_calibration      antenna 2 at 2.5 ns, antenna 6  delta, pending turn and delay   7.3.3, 7.7.3  \-        fail, known
+                            at 6.25 ns, calibration in      alarms kept through it, no                                (section
+                            service with LMS on, the 16     step beyond 1.5° after it,                                6.10)
+                            entries of antenna 6 read       the entries of antenna 6 kept
+                            before it, 1,400 frames         and its alarms still set
+loop_delay_alarm            mu 1/2, DELAY_MU 2, antenna 5   ALARM bit 8 and irq_n with the  7.7.3, 10.2   \-        pass
+                            stepped by 7 ns and back and    bit masked and unmasked, set                              (section
+                            by 7 ns again, ALARM_MASK bit   and cleared, host clears kept                             6.10)
+                            8 set and cleared, two host     while a delay alarm is set,
+                            clears of bit 8, 1,000 frames   every frame and transfer bit
+                                                            for bit
 loop_delay_freeze           antenna 3 delayed while delta   no update from a flagged        7.5           \-        pass
                             moves, DPD flag with a further  capture, nothing changes while
                             1 ns, observation clock stop,   frozen, resume on the first
@@ -1781,6 +1878,82 @@ the alarm of empty subband 15 set in the     antenna 1 subband 15, empty at symb
 60th alarm line of loop_delay_step
 ===========================================  ===========================================================
 
+6.10 Calibration alarm, interrupt and fold against a batch
+----------------------------------------------------------
+
+The checks of sections 3.2.8 to 3.2.10 and the tests loop_delay_alarm and
+loop_fold_batch were added with commit ba71e54 and ran on it with the RTL and
+the model of release 1.1. The figures are given below.
+
+======================  ======  =========  =====  ===========================================
+Test                    Frames  Transfers  Time   Figures
+======================  ======  =========  =====  ===========================================
+loop_delay_calibration  1,400   71         99 s   fails: 16 entries of antenna 6 replaced
+                                                  with its delay alarm set, subband alarms
+                                                  1 and 14 cleared at its second update
+                                                  after the calibration
+loop_delay_alarm        1,000   94         89 s   samples of irq_n: 4,583 clear and masked,
+                                                  727 clear and unmasked, 1,027 set and
+                                                  masked, 1,639 set and unmasked, none wrong
+loop_fold_batch         720     38         75 s   corr_busy 22 cycles, corr_wr_en in cycles
+                                                  2 to 17, cycles 0 to 15 hit twice and 16
+                                                  to 21 once, every frame and transfer bit
+                                                  for bit
+loop_delay_limit        1,600   214        112 s  largest settled figure 0.880° on seed 19
+======================  ======  =========  =====  ===========================================
+
+loop_delay_calibration fails on the calibration of release 1.1, which forms
+K of antenna 6 with the corrections in force although its delay alarm and
+the alarms of subbands 1 and 14 are set. The first failure and the first
+ones seen at the pins were:
+
+::
+
+   FAIL loop_delay_calibration: CALIBRATION entry 97 changed from c58d8676 to
+   c58b86a2 in the model's calibration from 3208560000 ps, with its alarm set
+   (and 31 more)
+   read of CALIBRATION entry 97 at 9637677497 ps of model time gave c58b86a2,
+   c58d8676 before the calibration, with its alarm set
+   read of CORR_ALARM of antenna 6 at 5506157497 ps of model time gave 10000,
+   14002 was set when K was formed
+
+The check judged 16 kept entries, 17 reads of them after the calibration and
+3 CORR_ALARM reads, and all 226 entries that the two calibrations replaced
+changed their value. It is on the known-failure list until the calibration
+keeps K over a set alarm, and the two model tests of that rule in
+test_calibration_alarm.py are marked as strict expected failures for the
+same reason.
+
+In ALARM, bit 8 read 1 after the host clear at frame 660, while the delay
+alarm of antenna 5 was still set, and after the update that cleared the delay
+alarm, and 0 after the host clear at frame 800. The card test of
+loop_delay_limit ran on the cases of seeds 20 to 24 of section 3.2.9 with
+the limit of 1.7° and passed on each. Its frames and transfers matched the
+model bit for bit, so its largest figures were those of the table there.
+
+Each new check was seen to fail once on a bad input, as listed below. The
+faults were planted with ``flow/plant_faults.py run --table
+tests/cases/faults.tsv --directed tests/cases/directed_faults.tsv --only F12
+--only D1``, which caught both.
+
+=========================================  ===========================================================
+Bad input                                  First failure
+=========================================  ===========================================================
+calibration of release 1.1                 loop_delay_calibration as above
+registers.txt of loop_delay_alarm without  irq_n 1, alarm_n 0 at 3208297497 ps of model time with ALARM
+the clear of bit 8 at 3,208.16 µs          bit 8 1 and ALARM_MASK 100, then the ALARM read at frame
+                                           820 and the missing state of bit 8 clear and unmasked
+D1, corr_busy taken out of the fold start  fold started at 2287800000 ps in cycle 0 of a correction
+                                           batch, then layer frame 541 word 1 at 2297624000 ps:
+                                           expected 01b2ef18d20220e1, seen 01b1ef18d20220e1, the bank
+                                           flag of frames 544 to 547, and the assertion of weight_fold
+                                           on a fold start while the copy of a write is chosen, which
+                                           stopped the simulation
+F12, with the settle limit of 1.7°         correction transfer 0 at 2287972000 ps, antenna 2 subband
+                                           0: expected I 0ffe0 Q 3ff00, seen I 0ffe0 Q 3ff01 (symbol
+                                           530) (and 1662 more)
+=========================================  ===========================================================
+
 7 Planted Faults
 ================
 
@@ -1844,6 +2017,24 @@ loop_delay_limit was added to the checks of plant_faults.py for it. In
 transfer 0 at 2287972000 ps, antenna 2 subband 0: expected I 0ffe0 Q 3ff00,
 seen I 0ffe0 Q 3ff01 (symbol 530) (and 1662 more)``.
 
+Some checks cannot be reached by a fault that the script draws from its
+operators, because the fault needs a term taken out of an expression. Such
+faults are written by hand into tests/cases/directed_faults.tsv, in the
+columns of the drawn table, and ``make faults`` runs them in the same pool
+with ``--directed``. They never count towards the drawn faults and never
+replace one. The directed faults are listed below.
+
+===  ============================  ====  ================  ====================  ==========
+ID   Where                         Line  Change            Check                 Result
+===  ============================  ====  ================  ====================  ==========
+D1   weight_fold, fold start       90    corr_busy taken   loop_fold_batch       caught
+                                         out of the gate
+===  ============================  ====  ================  ====================  ==========
+
+With D1 a fold can start in the middle of a correction batch, so it latches
+part of the batch and the copy bits of the writes whose lookup it meets.
+``--only ID`` runs the named faults of either table alone.
+
 8 Known Failures
 ================
 
@@ -1851,8 +2042,10 @@ tb/known_failures.txt lists the tests that fail on the design as it stands,
 one line of ``test: reason`` each. A listed test still runs every time and
 counts as failed, but it does not fail tb/run_tests.sh. A listed test that
 passes fails the run until its line is removed. KNOWN_FAILURES can name
-another list. The list is empty. spi_timing was on it until the correction
-table was built, because CORRECTION_I and CORRECTION_Q read zero.
+another list. It holds loop_delay_calibration, whose calibration kept check
+fails on the calibration of release 1.1 (section 6.10). spi_timing was on it
+until the correction table was built, because CORRECTION_I and CORRECTION_Q
+read zero.
 
 The rule for a listed test that passes was run once with a scratch list that
 named smoke as well as spi_timing:
@@ -1904,6 +2097,14 @@ The following are not covered by any run.
   that the dsp reload and the fold after the core release keep clear of the
   model's margins, since every transfer of the case falls at the same phase
   of the capture schedule.
+* The fold requests of loop_fold_batch are forced on request_rise of
+  weight_fold, not made by a host commit, and only inside the cycles of
+  corr_busy. A commit whose request lands in the cycle before a batch, or in
+  the cycle of the batch's own fold start, is not placed, because the model
+  does not follow the core to the cycle and refuses a fold start that no
+  update made within 400 ns of a corr_update.
+* ALARM is judged on bit 8 only, and irq_n only while ALARM_MASK holds no
+  other bit, because the model follows no other alarm.
 * core_clock_loss runs no update after the clock loss (section 3.3.4), and
   the corrections it starts from are written by backdoor. No loop test has a
   full-card reset, because the closed-loop model has none.
