@@ -1882,24 +1882,29 @@ the alarm of empty subband 15 set in the     antenna 1 subband 15, empty at symb
 ----------------------------------------------------------
 
 The checks of sections 3.2.8 to 3.2.10 and the tests loop_delay_alarm and
-loop_fold_batch were added with commit ba71e54 and ran on it with the RTL and
-the model of release 1.1. The figures are given below.
+loop_fold_batch were added with commit ba71e54, on the RTL and the model of
+release 1.1. ``JOBS=3 make tb BUILD=build`` on commit f1ff2a8 ended with
+``49 passed, 1 failed`` in 16 min 6 s, the failure being the listed
+loop_delay_calibration, and ``make lint`` and the model tests (205 passed,
+2 expected failures) passed. The figures of the new and changed tests are
+given below, with the wall time of the test alone at three tests side by
+side.
 
 ======================  ======  =========  =====  ===========================================
 Test                    Frames  Transfers  Time   Figures
 ======================  ======  =========  =====  ===========================================
-loop_delay_calibration  1,400   71         99 s   fails: 16 entries of antenna 6 replaced
+loop_delay_calibration  1,400   71         105 s  fails: 16 entries of antenna 6 replaced
                                                   with its delay alarm set, subband alarms
                                                   1 and 14 cleared at its second update
                                                   after the calibration
-loop_delay_alarm        1,000   94         89 s   samples of irq_n: 4,583 clear and masked,
+loop_delay_alarm        1,000   94         78 s   samples of irq_n: 4,583 clear and masked,
                                                   727 clear and unmasked, 1,027 set and
                                                   masked, 1,639 set and unmasked, none wrong
-loop_fold_batch         720     38         75 s   corr_busy 22 cycles, corr_wr_en in cycles
+loop_fold_batch         720     38         69 s   corr_busy 22 cycles, corr_wr_en in cycles
                                                   2 to 17, cycles 0 to 15 hit twice and 16
                                                   to 21 once, every frame and transfer bit
                                                   for bit
-loop_delay_limit        1,600   214        112 s  largest settled figure 0.880° on seed 19
+loop_delay_limit        1,600   214        104 s  largest settled figure 0.880° on seed 19
 ======================  ======  =========  =====  ===========================================
 
 loop_delay_calibration fails on the calibration of release 1.1, which forms
@@ -1924,12 +1929,20 @@ keeps K over a set alarm, and the two model tests of that rule in
 test_calibration_alarm.py are marked as strict expected failures for the
 same reason.
 
-In ALARM, bit 8 read 1 after the host clear at frame 660, while the delay
+The interrupt check also ran in the 10 other loop tests with the delay term,
+with the mask clear, and found no wrong sample. In ALARM, bit 8 read 1 after
+the host clear at frame 660, while the delay
 alarm of antenna 5 was still set, and after the update that cleared the delay
 alarm, and 0 after the host clear at frame 800. The card test of
 loop_delay_limit ran on the cases of seeds 20 to 24 of section 3.2.9 with
 the limit of 1.7° and passed on each. Its frames and transfers matched the
 model bit for bit, so its largest figures were those of the table there.
+
+The two new tests take 147 s of CPU time together and add one vector
+generation of about 4 s, since loop_fold_batch uses the vectors of
+loop_updates_rotate. D1 adds one build and one run of loop_fold_batch to the
+pool of ``make faults``, which then holds 12 faults for its 6 workers, two
+rounds as before. CI was not run in its own form on these commits.
 
 Each new check was seen to fail once on a bad input, as listed below. The
 faults were planted with ``flow/plant_faults.py run --table
