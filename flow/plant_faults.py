@@ -245,14 +245,15 @@ def active_rows(table):
 
 
 def run(args):
-    rows = active_rows(read_table(args.table))
+    table = read_table(args.table)
+    rows = active_rows(table)
     if len(rows) < 3 or not any(row["file"].startswith(("constraints/", "flow/", "Makefile")) for row in rows):
         sys.exit("plant_faults: the table needs at least three active faults, one in constraints or flow")
     # Directed faults are written by hand against one check each. They are
     # run with the drawn ones but never count towards the draw.
     if args.directed:
         directed = active_rows(read_table(args.directed))
-        ids = {row["id"] for row in rows}
+        ids = {row["id"] for row in table}
         if not directed or any(row["id"] in ids or row["check"] not in CHECKS for row in directed):
             sys.exit(f"plant_faults: {args.directed} needs active rows with ids of their own and known checks")
         rows += directed
