@@ -594,11 +594,11 @@ calibration kept    +calibration_kept    When a calibration forms K of an antenn
                                          CORR_ALARM read must be judged.
 interrupt           +irq_states          In every case that publishes ALARM, every 500 ns
                                          outside 2 µs of a change of bit 8 in registers.txt
-                                         and outside an ALARM_MASK write, while the mask holds
-                                         no bit but bit 8: irq_n is low exactly when bit 8 is
-                                         set and unmasked, and alarm_n is low while bit 8 is
-                                         set. The plusarg requires samples in all four states
-                                         of the bit and its mask.
+                                         and outside an ALARM_MASK write, and while the mask
+                                         holds no bit but bit 8, irq_n is low exactly when
+                                         bit 8 is set and unmasked, and alarm_n is low while
+                                         bit 8 is set. The plusarg requires samples in all
+                                         four states of the bit and its mask.
 ==================  ===================  =======================================================
 
 The limits that run_tests.sh gives are listed in the following table with
@@ -670,9 +670,8 @@ standard deviation of 0.408°. The limit is 1.7°, 4.2 standard deviations,
 which a normal spread of 25 subbands exceeds in fewer than one seed in a
 thousand. It lies 0.39° above the largest figure seen. The former limit of
 1° was passed by 0.12° on seed 19 and missed on seeds 23 and 24. The limit
-still fails the slope left by the fault of design review finding D1, 2.7° on
-subbands 2 to 13 after a 5 ns step, and the settled error of the loop without
-noise is judged by the loop study.
+still fails a residual of the size that design review finding D1 describes,
+2.7° on subbands 2 to 13 after a 5 ns step.
 
 3.2.10 Fold request against a correction batch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1893,11 +1892,11 @@ side.
 ======================  ======  =========  =====  ===========================================
 Test                    Frames  Transfers  Time   Figures
 ======================  ======  =========  =====  ===========================================
-loop_delay_calibration  1,400   71         105 s  fails: 16 entries of antenna 6 replaced
+loop_delay_calibration  1,400   71         105 s  fails, 16 entries of antenna 6 replaced
                                                   with its delay alarm set, subband alarms
                                                   1 and 14 cleared at its second update
                                                   after the calibration
-loop_delay_alarm        1,000   94         78 s   samples of irq_n: 4,583 clear and masked,
+loop_delay_alarm        1,000   94         78 s   irq_n samples 4,583 clear and masked,
                                                   727 clear and unmasked, 1,027 set and
                                                   masked, 1,639 set and unmasked, none wrong
 loop_fold_batch         720     38         69 s   corr_busy 22 cycles, corr_wr_en in cycles
@@ -1931,9 +1930,9 @@ same reason.
 
 The interrupt check also ran in the 10 other loop tests with the delay term,
 with the mask clear, and found no wrong sample. In ALARM, bit 8 read 1 after
-the host clear at frame 660, while the delay
-alarm of antenna 5 was still set, and after the update that cleared the delay
-alarm, and 0 after the host clear at frame 800. The card test of
+the host clear at frame 660, while the delay alarm of antenna 5 was still
+set, and after the update that cleared the delay alarm, and 0 after the host
+clear at frame 800. The card test of
 loop_delay_limit ran on the cases of seeds 20 to 24 of section 3.2.9 with
 the limit of 1.7° and passed on each. Its frames and transfers matched the
 model bit for bit, so its largest figures were those of the table there.
