@@ -1941,7 +1941,9 @@ The two new tests take 147 s of CPU time together and add one vector
 generation of about 4 s, since loop_fold_batch uses the vectors of
 loop_updates_rotate. D1 adds one build and one run of loop_fold_batch to the
 pool of ``make faults``, which then holds 12 faults for its 6 workers, two
-rounds as before. CI was not run in its own form on these commits.
+rounds as before. ``JOBS=1 flow/plant_faults.py run`` with both tables and
+``--jobs 3`` on commit 07ed963 gave ``planted faults: 12 caught, 0 missed``
+in 29 min 31 s. CI was not run in its own form on these commits.
 
 Each new check was seen to fail once on a bad input, as listed below. The
 faults were planted with ``flow/plant_faults.py run --table
