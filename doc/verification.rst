@@ -1923,10 +1923,11 @@ ones seen at the pins were:
 
 The check judged 16 kept entries, 17 reads of them after the calibration and
 3 CORR_ALARM reads, and all 226 entries that the two calibrations replaced
-changed their value. It is on the known-failure list until the calibration
-keeps K over a set alarm, and the two model tests of that rule in
-test_calibration_alarm.py are marked as strict expected failures for the
-same reason.
+changed their value. The test was on the known-failure list, and the two
+model tests of that rule in test_calibration_alarm.py were marked as strict
+expected failures, until the calibration kept K over a set alarm
+(Specification, section 7.3.3). Both marks were removed with that change;
+the run that passes it is given in section 6.11.
 
 The interrupt check also ran in the 10 other loop tests with the delay term,
 with the mask clear, and found no wrong sample. In ALARM, bit 8 read 1 after
@@ -1939,7 +1940,7 @@ model bit for bit, so its largest figures were those of the table there.
 
 The two new tests take 147 s of CPU time together and add one vector
 generation of about 4 s, since loop_fold_batch uses the vectors of
-loop_updates_rotate. D1 adds one build and one run of loop_fold_batch to the
+loop_updates_rotate. X1 adds one build and one run of loop_fold_batch to the
 pool of ``make faults``, which then holds 12 faults for its 6 workers, two
 rounds as before. ``JOBS=1 flow/plant_faults.py run`` with both tables and
 ``--jobs 3`` on commit 07ed963 gave ``planted faults: 12 caught, 0 missed``
@@ -1948,7 +1949,7 @@ in 29 min 31 s. CI was not run in its own form on these commits.
 Each new check was seen to fail once on a bad input, as listed below. The
 faults were planted with ``flow/plant_faults.py run --table
 tests/cases/faults.tsv --directed tests/cases/directed_faults.tsv --only F12
---only D1``, which caught both.
+--only X1``, which caught both.
 
 =========================================  ===========================================================
 Bad input                                  First failure
@@ -1957,7 +1958,7 @@ calibration of release 1.1                 loop_delay_calibration as above
 registers.txt of loop_delay_alarm without  irq_n 1, alarm_n 0 at 3208297497 ps of model time with ALARM
 the clear of bit 8 at 3,208.16 µs          bit 8 1 and ALARM_MASK 100, then the ALARM read at frame
                                            820 and the missing state of bit 8 clear and unmasked
-D1, corr_busy taken out of the fold start  fold started at 2287800000 ps in cycle 0 of a correction
+X1, corr_busy taken out of the fold start  fold started at 2287800000 ps in cycle 0 of a correction
                                            batch, then layer frame 541 word 1 at 2297624000 ps:
                                            expected 01b2ef18d20220e1, seen 01b1ef18d20220e1, the bank
                                            flag of frames 544 to 547, and the assertion of weight_fold
@@ -2041,11 +2042,11 @@ replace one. The directed faults are listed below.
 ===  ============================  ====  ================  ====================  ==========
 ID   Where                         Line  Change            Check                 Result
 ===  ============================  ====  ================  ====================  ==========
-D1   weight_fold, fold start       90    corr_busy taken   loop_fold_batch       caught
+X1   weight_fold, fold start       90    corr_busy taken   loop_fold_batch       caught
                                          out of the gate
 ===  ============================  ====  ================  ====================  ==========
 
-With D1 a fold can start in the middle of a correction batch, so it latches
+With X1 a fold can start in the middle of a correction batch, so it latches
 part of the batch and the copy bits of the writes whose lookup it meets.
 ``--only ID`` runs the named faults of either table alone.
 
@@ -2056,10 +2057,10 @@ tb/known_failures.txt lists the tests that fail on the design as it stands,
 one line of ``test: reason`` each. A listed test still runs every time and
 counts as failed, but it does not fail tb/run_tests.sh. A listed test that
 passes fails the run until its line is removed. KNOWN_FAILURES can name
-another list. It holds loop_delay_calibration, whose calibration kept check
-fails on the calibration of release 1.1 (section 6.10). spi_timing was on it
-until the correction table was built, because CORRECTION_I and CORRECTION_Q
-read zero.
+another list. It is empty. loop_delay_calibration was on it while the
+calibration replaced K over a set alarm (section 6.10), and spi_timing until
+the correction table was built, because CORRECTION_I and CORRECTION_Q read
+zero.
 
 The rule for a listed test that passes was run once with a scratch list that
 named smoke as well as spi_timing:

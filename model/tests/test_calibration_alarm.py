@@ -17,11 +17,6 @@ from model.adaptation import ANTENNAS, CALIBRATION_CAPTURES, SUBBANDS, UNITY
 POWER = 1 << 24
 ANTENNA = 3
 
-# Release 1.1 forms K over a set alarm, so these fail until the calibration
-# keeps K there, and the marker is removed with that change.
-KEPT_OVER_ALARM = pytest.mark.xfail(strict=True, reason="the calibration replaces K of a subband in alarm")
-
-
 def _code(db, deg):
     value = 10 ** (db / 20) * cmath.exp(1j * math.radians(deg)) * UNITY
     return (math.floor(value.real + 0.5), math.floor(value.imag + 0.5))
@@ -71,7 +66,6 @@ def _formed(a, s, correction):
                                             correction)
 
 
-@KEPT_OVER_ALARM
 def test_subband_alarm_keeps_its_reference():
     adapt = _calibrated()
     adapt.alarm[ANTENNA, 5] = True
@@ -87,7 +81,6 @@ def test_subband_alarm_keeps_its_reference():
             assert adapt.calibration[ANTENNA][s] != old[ANTENNA][s]
 
 
-@KEPT_OVER_ALARM
 def test_delay_alarm_keeps_every_reference_of_its_antenna():
     adapt = _calibrated()
     adapt.delay_alarm[ANTENNA] = True
