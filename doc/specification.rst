@@ -874,8 +874,8 @@ Each product is at most 2^32 in magnitude, so S fits 38 bits.
 After the last subband the engine ends the term as follows, with d the
 DELAY_MU value latched at the start of the run.
 
-1. The carried turn is T when the run did not apply T (7.7.4), and zero when
-   it did. When d is 0, T becomes zero. Otherwise, when no pair was summed or
+1. The carried turn is T when the run did not apply T, and T - T1 of 7.7.4
+   when it did. When d is 0, T becomes zero. Otherwise, when no pair was summed or
    S is zero, T becomes the carried turn. In both cases delta is held, the
    delay alarm keeps its value and steps 2 to 4 are skipped.
 2. S is normalized as C in 7.3.2, the larger part to 16 bits, and vectored
@@ -901,11 +901,13 @@ ALARM[8] sets again while any delay alarm stays set.
 7.7.4 Turn of the subbands not updated
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run applies T when abs(T) >= TURN_MIN at its start. A subband that is not
-updated in such a run (P below P_THRESHOLD or K zero) is turned in its own
-slot of the run:
+The run applies T when abs(T) >= TURN_MIN at its start. It applies the odd
+value T1, which is T with bit 0 set, and carries T - T1 (-1 for an even T, 0
+for an odd one). A subband that is not updated in such a run (P below
+P_THRESHOLD or K zero) is turned in its own slot of the run:
 
-1. a = ((2s - 15) x T) shifted right by 1 bit (arithmetic, floor).
+1. a = ((2s - 15) x T1) shifted right by 1 bit (arithmetic, floor), which is
+   ((2s - 15) x T1 - 1) / 2 exactly.
 2. The correction c is vectored (7.4.1) to r and phi, and phi' = phi + a.
 3. r is limited to [RADIUS_MIN, RADIUS_MAX] and phi' to
    [-PHASE_LIMIT, PHASE_LIMIT], whether or not they are in range.
@@ -916,6 +918,13 @@ A turned correction therefore stays within the range of the clamp, up to the
 rounding of step 4 of 7.4.2, like every other. The subband's CORR_ALARM bit keeps its value. A subband that is not
 updated in a run that does not apply T keeps its correction unchanged, and a
 subband that is updated does not take T.
+
+The rotation of 7.4.1 turns counterclockwise at z = 0, so it reaches on
+average half a unit beyond its angle. Step 1 drops exactly that half unit,
+because (2s - 15) x T1 is odd. The angle error that a turn leaves then has no
+mean, and a subband that stays empty does not walk away from the slope. With
+T applied as it stands, the shift dropped half a unit only for an odd T, and
+the error averaged a quarter unit per turn (Loop Study, Record).
 
 7.7.5 Delay word
 ~~~~~~~~~~~~~~~~

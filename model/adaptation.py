@@ -385,7 +385,8 @@ def update_antenna(correction, references, c, q, p, mu_shift, delay_mu, p_thresh
     sums. slope is None when the run formed no slope, and delta, turn and
     delay_alarm are the values written at the run end. A pending turn below
     turn_minimum in magnitude is carried instead of applied, so a minimum of 1
-    turns on every nonzero T."""
+    turns on every nonzero T. An applied turn is made odd and the difference
+    (0 or -1) is carried."""
     if turn_minimum < 1:
         raise ValueError("turn minimum below 1 would turn on a zero T")
     correction = np.array(correction, dtype=np.int64).reshape(SUBBANDS, 2)
@@ -398,7 +399,13 @@ def update_antenna(correction, references, c, q, p, mu_shift, delay_mu, p_thresh
     pairs = 0
     previous = None
     applied = abs(int(turn)) >= turn_minimum
-    carried = 0 if applied else int(turn)
+
+    # The turn is applied odd, so the shift in turn_angle drops exactly half a
+    # unit, which the rotation gives back on average, since it turns
+    # counterclockwise at a zero angle. An even T would leave that half unit
+    # on every turn.
+    odd_turn = int(turn) | 1
+    carried = int(turn) - odd_turn if applied else int(turn)
 
     # subbands in order, each in its own slot
     for s in range(SUBBANDS):
@@ -406,7 +413,7 @@ def update_antenna(correction, references, c, q, p, mu_shift, delay_mu, p_thresh
         if int(p[s]) < p_threshold or not reference.valid:
             previous = None
             if applied:
-                correction[s] = turn_subband(tuple(correction[s]), s, turn)
+                correction[s] = turn_subband(tuple(correction[s]), s, odd_turn)
             continue
         result = update_subband(tuple(correction[s]), reference, c[s], q[s], mu_shift)
         correction[s] = result.correction

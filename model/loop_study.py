@@ -647,20 +647,24 @@ def bench_drift(delay_mu, noise, updates, seed, turn_minimum=adaptation.TURN_MIN
             worst = max(worst, abs(float(np.degrees(np.angle(ratio)))))
         return worst
 
+    def amplitude_error():
+        return max(abs(20 * math.log10(abs(complex(*state["correction"][s]) / complex(*start[s]))))
+                   for s in empty)
+
     # against the slope that delta holds, against the turns applied, and
     # against the need, which on a static chain is the correction before
     trace = []
     turned_total = 0
-    largest = {"delta": 0.0, "walk": 0.0, "need": 0.0}
+    largest = {"delta": 0.0, "walk": 0.0, "need": 0.0, "need_db": 0.0}
     for index in range(1, updates + 1):
         turned_total += int(step(empty)[1])
         moved = state["delta"] - start_delta
         errors = {"delta": error(moved), "walk": error(moved - state["turn"] + start_turn),
-                  "need": error(0)}
+                  "need": error(0), "need_db": amplitude_error()}
         for name, value in errors.items():
             largest[name] = max(largest[name], value)
         if index % (updates // points) == 0:
-            trace.append((index, errors["delta"], errors["walk"], errors["need"]))
+            trace.append((index, errors["delta"], errors["walk"], errors["need"], errors["need_db"]))
     return {"delay_mu": delay_mu, "noise": noise, "turn_minimum": turn_minimum,
             "slope_jitter": _per_subband(np.std([s for s in slopes if s is not None])),
             "trace": trace, "largest": largest, "turned": turned_total, "updates": updates}
@@ -708,6 +712,101 @@ def _bench_slope_jitter(noise, seed, count=200):
                                            False)
         slopes.append(result.slope)
     return _per_subband(np.std(slopes))
+
+
+# ---------------------------------------------------------------- error of one turn
+# A turn is followed through its steps on chains of turns of one subband. The
+# residue of a turn is the vectored angle of the new correction less the angle
+# that was rotated to, which the next turn starts from, so the walk of a chain
+# is the sum of the shift errors of a and of the residues.
+
+TURN_STEPS = ("shift", "rotation", "rounding", "vectoring", "residue", "turn")
+
+
+def _exact_angle(real, imag):
+    return math.atan2(imag, real) * ANGLE_TURN / (2 * math.pi)
+
+
+def turn_chain(seed, turns, odd):
+    rng = np.random.default_rng(seed)
+    subband = (0, adaptation.SUBBANDS - 1)[seed % 2]
+    value = 10 ** (rng.uniform(-1, 1) / 20) * np.exp(1j * np.radians(rng.uniform(-12, 12)))
+    start = tuple(int(v) for v in fixed.from_complex(value, adaptation.CORRECTION_FRACTION,
+                                                      adaptation.CORRECTION_BITS))
+    correction = start
+    steps = {name: [] for name in TURN_STEPS}
+    total = 0.0
+    for _ in range(turns):
+        # random T above TURN_MIN, steered to keep the subband inside the clamp
+        toward = -1 if (subband - 7.5) * total > 0 else 1
+        if abs(total) < 20_000 and rng.random() < 0.5:
+            toward = -toward
+        turn = int(rng.integers(adaptation.TURN_MIN, 200)) * toward
+        applied = turn | 1 if odd else turn
+        exact = (subband - 7.5) * applied
+
+        radius, angle = adaptation.cordic_vector(*correction)
+        target = angle + adaptation.turn_angle(subband, applied)
+        if abs(target) > adaptation.PHASE_LIMIT:
+            raise ValueError("turn chain reached the phase limit")
+        radius = min(max(radius, adaptation.RADIUS_MIN), adaptation.RADIUS_MAX)
+        start_radius = fixed.round_shift(radius * adaptation.GAIN_INVERSE,
+                                         adaptation.GAIN_INVERSE_SHIFT)
+        x, y = adaptation.cordic_rotate(start_radius, target)
+        result = (fixed.round_shift(x, adaptation.CORDIC_GUARD),
+                  fixed.round_shift(y, adaptation.CORDIC_GUARD))
+        if result != adaptation.turn_subband(correction, subband, applied):
+            raise AssertionError("turn chain differs from the model's turn")
+
+        vectored = adaptation.cordic_vector(*result)[1]
+        steps["shift"].append(target - angle - exact)
+        steps["rotation"].append(_exact_angle(x, y) - target)
+        steps["rounding"].append(_exact_angle(*result) - _exact_angle(x, y))
+        steps["vectoring"].append(vectored - _exact_angle(*result))
+        steps["residue"].append(vectored - target)
+        steps["turn"].append(vectored - target + target - angle - exact)
+        correction = result
+        total += exact
+    walk = _exact_angle(*correction) - _exact_angle(*start) - total
+    walk_db = 20 * math.log10(abs(complex(*correction)) / abs(complex(*start)))
+    return {"steps": {name: (float(np.mean(v)), float(np.std(v))) for name, v in steps.items()},
+            "walk": walk, "walk_db": walk_db, "turns": turns}
+
+
+def turn_study(pool, chains=64, turns=20_000, seed=0):
+    """Mean and spread of each step of a turn, in angle units, and of the
+    walk per 1,000 turns, in degrees and dB, for T applied as pending and
+    made odd."""
+    study = {}
+    for odd in (False, True):
+        runs = [pool.submit(turn_chain, seed + chain, turns, odd) for chain in range(chains)]
+        results = [run.result() for run in runs]
+        per = turns / 1000
+        walks = np.array([r["walk"] for r in results]) * 360.0 / ANGLE_TURN
+        walks_db = np.array([r["walk_db"] for r in results])
+        study["odd" if odd else "pending"] = {
+            "steps": {name: (float(np.mean([r["steps"][name][0] for r in results])),
+                             float(np.mean([r["steps"][name][1] for r in results])))
+                      for name in TURN_STEPS},
+            "walk_mean_deg": float(walks.mean() / per),
+            "walk_spread_deg": float(walks.std() / math.sqrt(per)),
+            "walk_standard_error_deg": float(walks.std() / math.sqrt(len(walks)) / per),
+            "walk_mean_db": float(walks_db.mean() / per),
+            "walk_spread_db": float(walks_db.std() / math.sqrt(per)),
+            "chains": chains, "turns": turns}
+    return study
+
+
+def print_turn_study(study):
+    for rule, case in study.items():
+        steps = "  ".join(f"{name} {mean:+.3f} {spread:.3f}" for name, (mean, spread)
+                          in case["steps"].items())
+        print(f"turn {rule:7s} per turn (units, mean and rms): {steps}", flush=True)
+        print(f"turn {rule:7s} walk per 1,000 turns: {case['walk_mean_deg']:+.4f} deg "
+              f"(standard error {case['walk_standard_error_deg']:.4f}), spread "
+              f"{case['walk_spread_deg']:.4f} deg, {case['walk_mean_db']:+.4f} dB, spread "
+              f"{case['walk_spread_db']:.4f} dB, {case['chains']} chains of {case['turns']} turns",
+              flush=True)
 
 
 # ---------------------------------------------------------------- record
@@ -853,7 +952,7 @@ def delay_results(runs, chosen, jitter, drift):
               f"largest {largest}", flush=True)
         for row in case["trace"]:
             print(f"    after {row[0]:7d}  against delta {row[1]:.3f}  walk {row[2]:.3f}  "
-                  f"need {row[3]:.3f}", flush=True)
+                  f"need {row[3]:.3f}  need {row[4]:.4f} dB", flush=True)
     return results
 
 
@@ -1028,6 +1127,8 @@ def main(argv=None):
         print("calibration", results["calibration"], flush=True)
 
         results["delay"] = delay_results(delay, args.delay_mu, jitter, drift)
+        results["turn"] = turn_study(pool, seed=args.seed)
+        print_turn_study(results["turn"])
 
     results["seconds"] = time.time() - started
     results["jobs"] = args.jobs

@@ -352,10 +352,15 @@ module lms_engine
   // every turn costs the correction a CORDIC round trip.
   logic signed [15:0] delay;
   logic signed [15:0] turn;
+  logic signed [15:0] turn_odd;
   logic               turn_applied;
   logic signed [15:0] turn_carried;
   logic signed [20:0] turn_product;
   logic [2:0]         arithmetic_mu;
+
+  // T is applied with bit 0 set and the difference carried, so the shift of
+  // a_s drops exactly half a unit, which the rotation gives back on average.
+  assign turn_odd = {turn[15:1], 1'b1};
 
   always_ff @(posedge clk) begin
     if (slot_active && subband == '0 && phase == 7'd3) begin
@@ -363,15 +368,15 @@ module lms_engine
       turn  <= engine_read[15:0];
     end
     if (slot_active && subband == '0 && phase == 7'd4) begin
-      turn_product <= 21'(turn) - (21'(turn) <<< 4);
+      turn_product <= 21'(turn_odd) - (21'(turn_odd) <<< 4);
       turn_applied <= turn >= 16'sd128 || turn <= -16'sd128;
     end
     else if (slot_active && phase == 7'(SLOT_CYCLES - 1))
-      turn_product <= turn_product + (21'(turn) <<< 1);
+      turn_product <= turn_product + (21'(turn_odd) <<< 1);
   end
 
   assign arithmetic_mu = closing ? run_delay_mu - 3'd1 : run_mu;
-  assign turn_carried  = turn_applied ? '0 : turn;
+  assign turn_carried  = turn_applied ? {16{!turn[0]}} : turn;
 
   lms_subband arithmetic (
     .clk            (clk),

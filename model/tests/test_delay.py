@@ -14,7 +14,7 @@ import numpy as np
 import pytest
 
 import model
-from model import adaptation
+from model import adaptation, loop_study
 from model.adaptation import DELAY_LIMIT, SUBBANDS, Reference
 
 TURN = 1 << adaptation.ANGLE_BITS
@@ -437,13 +437,14 @@ def check_turn_minimum(arith):
         assert np.array_equal(result.correction[[0, 15]], correction[[0, 15]])
         assert result.turn == turn + result.delta - 100
 
-    # at TURN_MIN and beyond: applied, and the new T is the change of delta alone
-    for turn in (128, -128, 129, -2000):
+    # at TURN_MIN and beyond: applied odd, and the new T is the change of
+    # delta less the 1 that an even T leaves
+    for turn, applied in ((128, 129), (-128, -127), (129, 129), (-2000, -1999), (-129, -129)):
         result = _update(arith, correction, chain.references, sums, delta=100, turn=turn, delay_mu=2)
-        want = _turned(arith, correction, (0, 15), turn)
+        want = _turned(arith, correction, (0, 15), applied)
         for s in (0, 15):
             assert tuple(result.correction[s]) == want[s]
-        assert result.turn == result.delta - 100
+        assert result.turn == result.delta - 100 + turn - applied
 
 
 def check_carried_turn_added(arith):
@@ -460,13 +461,13 @@ def check_carried_turn_added(arith):
     assert first.turn == 150
     assert np.array_equal(first.correction[[0, 15]], correction[[0, 15]])
 
-    # the next run turns by the sum
+    # the next run turns by the sum, made odd
     second = _update(arith, first.correction, chain.references, sums, delta=first.delta,
                      turn=first.turn, delay_mu=3)
-    want = _turned(arith, first.correction, (0, 15), 150)
+    want = _turned(arith, first.correction, (0, 15), 151)
     for s in (0, 15):
         assert tuple(second.correction[s]) == want[s]
-    assert second.turn == second.delta - first.delta
+    assert second.turn == second.delta - first.delta - 1
 
 
 def check_turn_without_slope(arith):
@@ -484,13 +485,43 @@ def check_turn_without_slope(arith):
         assert np.array_equal(result.correction[[0, 15]], correction[[0, 15]]) != applied
 
     # no pair: delta held, T the carried turn
-    for turn, carried in ((100, 100), (-127, -127), (128, 0), (-900, 0)):
+    for turn, carried in ((100, 100), (-127, -127), (128, -1), (-900, -1), (901, 0)):
         result = _update(arith, correction, chain.references, lone, delta=300, turn=turn, delay_mu=4,
                          delay_alarm=True)
         assert result.pairs == 0
         assert (result.turn, result.delta, result.delay_alarm) == (carried, 300, True)
         odd = list(range(1, 16, 2))
-        assert np.array_equal(result.correction[odd], correction[odd]) == (carried != 0)
+        assert np.array_equal(result.correction[odd], correction[odd]) == (abs(turn) < 128)
+
+
+def check_odd_turn_carried(arith):
+    rng = np.random.default_rng(42)
+    chain = Chain(rng, arith)
+    correction = np.array([_code(0.2, 3.0)] * SUBBANDS, dtype=np.int64)
+    lone = chain.sums(slope_deg=1.0, empty=range(1, 16, 2))
+
+    # every applied turn is odd, and applied plus carried is the pending T
+    for turn in (128, 129, -128, -129, 4000, -4001, 32766):
+        result = _update(arith, correction, chain.references, lone, delta=0, turn=turn, delay_mu=4)
+        applied = turn - result.turn
+        assert applied % 2 == 1 and result.turn in (0, -1)
+        for s in range(1, 16, 2):
+            assert tuple(result.correction[s]) == arith.turn_subband(tuple(correction[s]), s, applied)
+            assert arith.turn_angle(s, applied) * 2 == (2 * s - 15) * applied - 1
+
+    # over many updates nothing of the pending turns is lost
+    state = dict(correction=correction, delta=0, turn=0)
+    applied_total = applied_count = 0
+    for _ in range(60):
+        sums = chain.sums(slope_deg=float(rng.uniform(-1.5, 1.5)), empty=[0, 15], noise=0.02)
+        result = _update(arith, state["correction"], chain.references, sums, delta=state["delta"],
+                         turn=state["turn"], delay_mu=1)
+        if abs(state["turn"]) >= arith.TURN_MIN:
+            applied_total += state["turn"] | 1
+            applied_count += 1
+        state.update(correction=result.correction, delta=result.delta, turn=result.turn)
+    assert applied_count > 20
+    assert applied_total + state["turn"] == state["delta"]
 
 
 def check_adaptation_minimum(arith):
@@ -510,12 +541,31 @@ def check_adaptation_minimum(arith):
 
 KNOWN_ANSWERS = [check_constants, check_pair_sum, check_slope, check_delay_step, check_limit,
                  check_turn, check_turn_clamped, check_turn_minimum, check_carried_turn_added,
-                 check_turn_without_slope, check_adaptation_minimum]
+                 check_turn_without_slope, check_odd_turn_carried, check_adaptation_minimum]
 
 
 @pytest.mark.parametrize("check", KNOWN_ANSWERS, ids=lambda check: check.__name__)
 def test_known_answer(check):
     check(adaptation)
+
+
+# ---------------------------------------------------------------- walk of repeated turns
+
+def _walk_per_thousand(odd, chains=8, turns=4000):
+    results = [loop_study.turn_chain(seed, turns, odd) for seed in range(chains)]
+    walk = np.mean([r["walk"] for r in results]) * 1000 / turns
+    return _degrees(walk), results
+
+
+def test_odd_turn_does_not_walk():
+    # chains of turns of subbands 0 and 15 on a static correction
+    pending, _ = _walk_per_thousand(False)
+    odd, results = _walk_per_thousand(True)
+    assert pending > 0.06
+    assert abs(odd) < 0.02
+    for result in results:
+        assert result["steps"]["shift"] == (-0.5, 0.0)
+        assert 0.35 < result["steps"]["residue"][0] < 0.65
 
 
 # ---------------------------------------------------------------- planted errors
@@ -540,8 +590,11 @@ PLANTED = [
     ("TURN_MIN = 128", "TURN_MIN = 64"),
     ("applied = abs(int(turn)) >= turn_minimum", "applied = abs(int(turn)) > turn_minimum"),
     ("applied = abs(int(turn)) >= turn_minimum", "applied = int(turn) >= turn_minimum"),
-    ("carried = 0 if applied else int(turn)", "carried = int(turn)"),
-    ("carried = 0 if applied else int(turn)", "carried = 0"),
+    ("carried = int(turn) - odd_turn if applied else int(turn)", "carried = int(turn)"),
+    ("carried = int(turn) - odd_turn if applied else int(turn)", "carried = 0"),
+    ("carried = int(turn) - odd_turn if applied else int(turn)",
+     "carried = 0 if applied else int(turn)"),
+    ("odd_turn = int(turn) | 1", "odd_turn = int(turn)"),
     ("turn = carried if delay_mu else 0", "turn = carried"),
     ("turn = carried if delay_mu else 0", "turn = 0"),
     ("delta, turn, alarm, delay_alarm, turn_minimum=TURN_MIN):",
