@@ -911,20 +911,23 @@ P_THRESHOLD or K zero) is turned in its own slot of the run:
 2. The correction c is vectored (7.4.1) to r and phi, and phi' = phi + a.
 3. r is limited to [RADIUS_MIN, RADIUS_MAX] and phi' to
    [-PHASE_LIMIT, PHASE_LIMIT], whether or not they are in range.
-4. Steps 2 to 4 of 7.4.2 follow with the limited r and phi'. The result is
-   the new correction.
+4. Steps 2 to 4 of 7.4.2 follow with the limited r and phi', except that x0
+   is r x GAIN_INVERSE shifted right by 18 bits (floor), without rounding.
+   The result is the new correction.
 
 A turned correction therefore stays within the range of the clamp, up to the
-rounding of step 4 of 7.4.2, like every other. The subband's CORR_ALARM bit keeps its value. A subband that is not
+rounding of x0 and of step 4 of 7.4.2, like every other. The subband's CORR_ALARM bit keeps its value. A subband that is not
 updated in a run that does not apply T keeps its correction unchanged, and a
 subband that is updated does not take T.
 
-The rotation of 7.4.1 turns counterclockwise at z = 0, so it reaches on
-average half a unit beyond its angle. Step 1 drops exactly that half unit,
-because (2s - 15) x T1 is odd. The angle error that a turn leaves then has no
-mean, and a subband that stays empty does not walk away from the slope. With
-T applied as it stands, the shift dropped half a unit only for an odd T, and
-the error averaged a quarter unit per turn (Loop Study, Record).
+The rotation of 7.4.1 turns counterclockwise at z = 0, so a turned
+correction, vectored again, comes out on average half a unit beyond the angle
+phi' it was rotated to. Step 1 drops exactly that half unit, because
+(2s - 15) x T1 is odd, and the angle error that a turn leaves has no mean. For
+the radius, the vectoring shifts and the rounding of step 4 of 7.4.2 add more
+on average than GAIN_INVERSE takes off (it is 0.21 below 2^18 / G^2), and the
+truncation of x0 removes most of the difference. The drift that remains on a
+subband that stays empty is given in the loop study (Loop Study, Record).
 
 7.7.5 Delay word
 ~~~~~~~~~~~~~~~~

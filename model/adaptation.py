@@ -286,12 +286,16 @@ def clamp(real, imag):
     return clamp_polar(radius, angle), True
 
 
-def clamp_polar(radius, angle):
+def clamp_polar(radius, angle, round_start=True):
     """Steps 1 to 4 of the clamp on a vectored radius and angle, whether or
-    not they are in range."""
+    not they are in range. x0 is truncated when round_start is false."""
     radius = min(max(radius, RADIUS_MIN), RADIUS_MAX)
     angle = min(max(angle, -PHASE_LIMIT), PHASE_LIMIT)
-    start = fixed.round_shift(radius * GAIN_INVERSE, GAIN_INVERSE_SHIFT)
+    start = radius * GAIN_INVERSE
+    if round_start:
+        start = fixed.round_shift(start, GAIN_INVERSE_SHIFT)
+    else:
+        start >>= GAIN_INVERSE_SHIFT
     x, y = cordic_rotate(start, angle)
     result = (fixed.round_shift(x, CORDIC_GUARD), fixed.round_shift(y, CORDIC_GUARD))
     if not fixed.fits(result, CORRECTION_BITS):
@@ -339,8 +343,10 @@ def turn_angle(subband, turn):
 
 
 def turn_subband(correction, subband, turn):
+    # x0 is truncated, half an LSB low on average, which takes back about what
+    # the vectoring shifts and the output rounding add to the radius.
     radius, angle = cordic_vector(*correction)
-    return clamp_polar(radius, angle + turn_angle(subband, turn))
+    return clamp_polar(radius, angle + turn_angle(subband, turn), round_start=False)
 
 
 def slope_angle(pair_sum):

@@ -718,44 +718,56 @@ def _bench_slope_jitter(noise, seed, count=200):
 # A turn is followed through its steps on chains of turns of one subband. The
 # residue of a turn is the vectored angle of the new correction less the angle
 # that was rotated to, which the next turn starts from, so the walk of a chain
-# is the sum of the shift errors of a and of the residues.
+# is the sum of the shift errors of a and of the residues. The radius steps
+# are relative errors in parts per million. The rules are the release 1.1
+# turn (T as pending, x0 rounded), T made odd alone, and the model's turn (T
+# made odd, x0 truncated).
 
-TURN_STEPS = ("shift", "rotation", "rounding", "vectoring", "residue", "turn")
+TURN_RULES = {"pending": (False, True), "odd": (True, True), "model": (True, False)}
+TURN_STEPS = ("shift", "rotation", "rounding", "vectoring", "residue", "turn",
+              "vectored radius", "x0", "rotated radius", "rounded radius")
 
 
 def _exact_angle(real, imag):
     return math.atan2(imag, real) * ANGLE_TURN / (2 * math.pi)
 
 
-def turn_chain(seed, turns, odd):
+def turn_chain(seed, turns, rule):
+    odd, round_start = TURN_RULES[rule]
     rng = np.random.default_rng(seed)
     subband = (0, adaptation.SUBBANDS - 1)[seed % 2]
     value = 10 ** (rng.uniform(-1, 1) / 20) * np.exp(1j * np.radians(rng.uniform(-12, 12)))
     start = tuple(int(v) for v in fixed.from_complex(value, adaptation.CORRECTION_FRACTION,
                                                       adaptation.CORRECTION_BITS))
+    gain = adaptation.CORDIC_GAIN
+    guard = 1 << adaptation.CORDIC_GUARD
     correction = start
     steps = {name: [] for name in TURN_STEPS}
     total = 0.0
     for _ in range(turns):
+        radius, angle = adaptation.cordic_vector(*correction)
+
         # random T above TURN_MIN, steered to keep the subband inside the clamp
-        toward = -1 if (subband - 7.5) * total > 0 else 1
-        if abs(total) < 20_000 and rng.random() < 0.5:
+        toward = -1 if (subband - 7.5) * angle > 0 else 1
+        if abs(angle) < 20_000 and rng.random() < 0.5:
             toward = -toward
         turn = int(rng.integers(adaptation.TURN_MIN, 200)) * toward
         applied = turn | 1 if odd else turn
         exact = (subband - 7.5) * applied
-
-        radius, angle = adaptation.cordic_vector(*correction)
         target = angle + adaptation.turn_angle(subband, applied)
         if abs(target) > adaptation.PHASE_LIMIT:
             raise ValueError("turn chain reached the phase limit")
-        radius = min(max(radius, adaptation.RADIUS_MIN), adaptation.RADIUS_MAX)
-        start_radius = fixed.round_shift(radius * adaptation.GAIN_INVERSE,
-                                         adaptation.GAIN_INVERSE_SHIFT)
+        if not adaptation.RADIUS_MIN <= radius <= adaptation.RADIUS_MAX:
+            raise ValueError("turn chain reached the radius limit")
+        start_radius = radius * adaptation.GAIN_INVERSE
+        if round_start:
+            start_radius = fixed.round_shift(start_radius, adaptation.GAIN_INVERSE_SHIFT)
+        else:
+            start_radius >>= adaptation.GAIN_INVERSE_SHIFT
         x, y = adaptation.cordic_rotate(start_radius, target)
         result = (fixed.round_shift(x, adaptation.CORDIC_GUARD),
                   fixed.round_shift(y, adaptation.CORDIC_GUARD))
-        if result != adaptation.turn_subband(correction, subband, applied):
+        if rule == "model" and result != adaptation.turn_subband(correction, subband, applied):
             raise AssertionError("turn chain differs from the model's turn")
 
         vectored = adaptation.cordic_vector(*result)[1]
@@ -764,7 +776,11 @@ def turn_chain(seed, turns, odd):
         steps["rounding"].append(_exact_angle(*result) - _exact_angle(x, y))
         steps["vectoring"].append(vectored - _exact_angle(*result))
         steps["residue"].append(vectored - target)
-        steps["turn"].append(vectored - target + target - angle - exact)
+        steps["turn"].append(vectored - angle - exact)
+        steps["vectored radius"].append(1e6 * (radius / (gain * guard * abs(complex(*correction))) - 1))
+        steps["x0"].append(1e6 * (start_radius * gain ** 2 / radius - 1))
+        steps["rotated radius"].append(1e6 * (math.hypot(x, y) / (gain * start_radius) - 1))
+        steps["rounded radius"].append(1e6 * (guard * abs(complex(*result)) / math.hypot(x, y) - 1))
         correction = result
         total += exact
     walk = _exact_angle(*correction) - _exact_angle(*start) - total
@@ -774,17 +790,16 @@ def turn_chain(seed, turns, odd):
 
 
 def turn_study(pool, chains=64, turns=20_000, seed=0):
-    """Mean and spread of each step of a turn, in angle units, and of the
-    walk per 1,000 turns, in degrees and dB, for T applied as pending and
-    made odd."""
+    """Mean and rms spread of each step of a turn, and the mean, spread and
+    standard error of the walk per 1,000 turns in degrees and dB, per rule."""
     study = {}
-    for odd in (False, True):
-        runs = [pool.submit(turn_chain, seed + chain, turns, odd) for chain in range(chains)]
+    per = turns / 1000
+    for rule in TURN_RULES:
+        runs = [pool.submit(turn_chain, seed + chain, turns, rule) for chain in range(chains)]
         results = [run.result() for run in runs]
-        per = turns / 1000
         walks = np.array([r["walk"] for r in results]) * 360.0 / ANGLE_TURN
         walks_db = np.array([r["walk_db"] for r in results])
-        study["odd" if odd else "pending"] = {
+        study[rule] = {
             "steps": {name: (float(np.mean([r["steps"][name][0] for r in results])),
                              float(np.mean([r["steps"][name][1] for r in results])))
                       for name in TURN_STEPS},
@@ -793,6 +808,7 @@ def turn_study(pool, chains=64, turns=20_000, seed=0):
             "walk_standard_error_deg": float(walks.std() / math.sqrt(len(walks)) / per),
             "walk_mean_db": float(walks_db.mean() / per),
             "walk_spread_db": float(walks_db.std() / math.sqrt(per)),
+            "walk_standard_error_db": float(walks_db.std() / math.sqrt(len(walks)) / per),
             "chains": chains, "turns": turns}
     return study
 
@@ -804,7 +820,8 @@ def print_turn_study(study):
         print(f"turn {rule:7s} per turn (units, mean and rms): {steps}", flush=True)
         print(f"turn {rule:7s} walk per 1,000 turns: {case['walk_mean_deg']:+.4f} deg "
               f"(standard error {case['walk_standard_error_deg']:.4f}), spread "
-              f"{case['walk_spread_deg']:.4f} deg, {case['walk_mean_db']:+.4f} dB, spread "
+              f"{case['walk_spread_deg']:.4f} deg, {case['walk_mean_db']:+.4f} dB "
+              f"(standard error {case['walk_standard_error_db']:.4f}), spread "
               f"{case['walk_spread_db']:.4f} dB, {case['chains']} chains of {case['turns']} turns",
               flush=True)
 

@@ -611,10 +611,10 @@ module lms_subband (
     end
   end
 
-  // x0 = round18(r x GAIN_INVERSE)
+  // x0 = round18(r x GAIN_INVERSE), truncated in a turn
   always_ff @(posedge clk) begin
     scaled_radius <= 38'({product[0], 10'b0}) + 38'(product[1]);
-    start_radius  <= 20'((scaled_radius + 38'd131072) >> 18);
+    start_radius  <= 20'((scaled_radius + {20'b0, !(skip && turn), 17'b0}) >> 18);
   end
 
   // ---------------------------------------------------------------- result

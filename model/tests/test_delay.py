@@ -524,6 +524,21 @@ def check_odd_turn_carried(arith):
     assert applied_total + state["turn"] == state["delta"]
 
 
+def check_turn_steps(arith):
+    # the steps of 7.7.4 written out, x0 truncated
+    rng = np.random.default_rng(43)
+    for _ in range(200):
+        correction = _code(rng.uniform(-1.6, 1.6), rng.uniform(-21, 21))
+        s = int(rng.integers(0, SUBBANDS))
+        turn = int(rng.integers(-3000, 3000)) | 1
+        radius, angle = arith.cordic_vector(*correction)
+        angle = min(max(angle + ((2 * s - 15) * turn - 1) // 2, -58254), 58254)
+        radius = min(max(radius, 726441), 1026125)
+        x, y = arith.cordic_rotate(radius * 96667 >> 18, angle)
+        want = ((x + 4) >> 3, (y + 4) >> 3)
+        assert arith.turn_subband(correction, s, turn) == want
+
+
 def check_adaptation_minimum(arith):
     rng = np.random.default_rng(41)
     chain = Chain(rng, arith)
@@ -541,7 +556,8 @@ def check_adaptation_minimum(arith):
 
 KNOWN_ANSWERS = [check_constants, check_pair_sum, check_slope, check_delay_step, check_limit,
                  check_turn, check_turn_clamped, check_turn_minimum, check_carried_turn_added,
-                 check_turn_without_slope, check_odd_turn_carried, check_adaptation_minimum]
+                 check_turn_without_slope, check_odd_turn_carried, check_turn_steps,
+                 check_adaptation_minimum]
 
 
 @pytest.mark.parametrize("check", KNOWN_ANSWERS, ids=lambda check: check.__name__)
@@ -551,21 +567,23 @@ def test_known_answer(check):
 
 # ---------------------------------------------------------------- walk of repeated turns
 
-def _walk_per_thousand(odd, chains=8, turns=4000):
-    results = [loop_study.turn_chain(seed, turns, odd) for seed in range(chains)]
+def _walk_per_thousand(rule, chains=8, turns=4000):
+    results = [loop_study.turn_chain(seed, turns, rule) for seed in range(chains)]
     walk = np.mean([r["walk"] for r in results]) * 1000 / turns
-    return _degrees(walk), results
+    walk_db = np.mean([r["walk_db"] for r in results]) * 1000 / turns
+    return _degrees(walk), walk_db, results
 
 
-def test_odd_turn_does_not_walk():
+def test_turn_does_not_walk():
     # chains of turns of subbands 0 and 15 on a static correction
-    pending, _ = _walk_per_thousand(False)
-    odd, results = _walk_per_thousand(True)
-    assert pending > 0.06
-    assert abs(odd) < 0.02
+    pending, pending_db, _ = _walk_per_thousand("pending")
+    walk, walk_db, results = _walk_per_thousand("model")
+    assert pending > 0.06 and pending_db > 0.006
+    assert abs(walk) < 0.02 and abs(walk_db) < 0.005
     for result in results:
         assert result["steps"]["shift"] == (-0.5, 0.0)
         assert 0.35 < result["steps"]["residue"][0] < 0.65
+        assert -4.5 < result["steps"]["x0"][0] < -3.0
 
 
 # ---------------------------------------------------------------- planted errors
@@ -578,8 +596,11 @@ PLANTED = [
     ("later[0] * earlier[0] + later[1] * earlier[1]", "later[0] * earlier[0] - later[1] * earlier[1]"),
     ("            previous = None\n            if applied:", "            if applied:"),
     ("((2 * subband - (SUBBANDS - 1)) * int(turn)) >> 1", "((2 * subband - SUBBANDS) * int(turn)) >> 1"),
-    ("return clamp_polar(radius, angle + turn_angle(subband, turn))",
-     "return clamp_polar(radius, angle - turn_angle(subband, turn))"),
+    ("return clamp_polar(radius, angle + turn_angle(subband, turn), round_start=False)",
+     "return clamp_polar(radius, angle - turn_angle(subband, turn), round_start=False)"),
+    ("return clamp_polar(radius, angle + turn_angle(subband, turn), round_start=False)",
+     "return clamp_polar(radius, angle + turn_angle(subband, turn))"),
+    ("        start >>= GAIN_INVERSE_SHIFT", "        start = fixed.round_shift(start, GAIN_INVERSE_SHIFT)"),
     ("real, imag, _ = normalize_pair(*pair_sum, C_MANTISSA)",
      "real, imag, _ = normalize_pair(pair_sum[1], pair_sum[0], C_MANTISSA)"),
     ("fixed.round_shift(int(slope) - int(delta), delay_mu - 1)",
