@@ -665,7 +665,7 @@ def bench_drift(delay_mu, noise, updates, seed, turn_minimum=adaptation.TURN_MIN
             largest[name] = max(largest[name], value)
         if index % (updates // points) == 0:
             trace.append((index, errors["delta"], errors["walk"], errors["need"], errors["need_db"]))
-    return {"delay_mu": delay_mu, "noise": noise, "turn_minimum": turn_minimum,
+    return {"delay_mu": delay_mu, "noise": noise, "turn_minimum": turn_minimum, "empty": list(empty),
             "slope_jitter": _per_subband(np.std([s for s in slopes if s is not None])),
             "trace": trace, "largest": largest, "turned": turned_total, "updates": updates}
 
@@ -732,10 +732,11 @@ def _exact_angle(real, imag):
     return math.atan2(imag, real) * ANGLE_TURN / (2 * math.pi)
 
 
-def turn_chain(seed, turns, rule):
+def turn_chain(seed, turns, rule, subband=None):
     odd, round_start = TURN_RULES[rule]
     rng = np.random.default_rng(seed)
-    subband = (0, adaptation.SUBBANDS - 1)[seed % 2]
+    if subband is None:
+        subband = (0, adaptation.SUBBANDS - 1)[seed % 2]
     value = 10 ** (rng.uniform(-1, 1) / 20) * np.exp(1j * np.radians(rng.uniform(-12, 12)))
     start = tuple(int(v) for v in fixed.from_complex(value, adaptation.CORRECTION_FRACTION,
                                                       adaptation.CORRECTION_BITS))
@@ -810,6 +811,19 @@ def turn_study(pool, chains=64, turns=20_000, seed=0):
             "walk_spread_db": float(walks_db.std() / math.sqrt(per)),
             "walk_standard_error_db": float(walks_db.std() / math.sqrt(len(walks)) / per),
             "chains": chains, "turns": turns}
+    return study
+
+
+def turn_subbands(pool, chains=8, turns=20_000, seed=0):
+    """Walk per 1,000 turns in degrees and its standard error for each
+    subband, with the model's turn."""
+    runs = {s: [pool.submit(turn_chain, seed + chain, turns, "model", s) for chain in range(chains)]
+            for s in range(adaptation.SUBBANDS)}
+    per = turns / 1000
+    study = {}
+    for s, futures in runs.items():
+        walks = np.array([future.result()["walk"] for future in futures]) * 360.0 / ANGLE_TURN
+        study[s] = (float(walks.mean() / per), float(walks.std() / math.sqrt(len(walks)) / per))
     return study
 
 
@@ -893,7 +907,8 @@ def _step_line(case):
 
 SNRS = (40.0, 20.0)
 DRIFT_UPDATES = 200_000
-DRIFT_CASES = [(snr, d, minimum, DRIFT_UPDATES)
+DRIFT_EMPTY = (0, 15)
+DRIFT_CASES = [(snr, d, minimum, DRIFT_UPDATES, DRIFT_EMPTY)
                for snr in SNRS for d in (4, 5) for minimum in (1, adaptation.TURN_MIN)]
 DRIFT_LONG = 1_000_000
 SPARSE_LOADS = ((4, 5), (2, 9), (6, 7, 8, 9), (0, 1, 2, 13, 14, 15))
@@ -959,13 +974,13 @@ def delay_results(runs, chosen, jitter, drift):
     print("delay observation path", results["observation"], flush=True)
 
     results["drift"] = []
-    for (snr, d, minimum, updates), future in zip(drift_cases(chosen), drift):
+    for (snr, d, minimum, updates, empty), future in zip(drift_cases(chosen), drift):
         case = future.result()
         case.update(snr_db=snr, loop_jitter=jitter[snr])
         results["drift"].append(case)
         largest = {name: round(value, 3) for name, value in case["largest"].items()}
         print(f"delay long empty snr {snr:4.0f} dB  loop slope jitter {jitter[snr]:.4f} deg  d {d}  "
-              f"turn minimum {minimum}  updates {updates}  turned {case['turned']}  "
+              f"turn minimum {minimum}  updates {updates}  empty {empty}  turned {case['turned']}  "
               f"largest {largest}", flush=True)
         for row in case["trace"]:
             print(f"    after {row[0]:7d}  against delta {row[1]:.3f}  walk {row[2]:.3f}  "
@@ -974,8 +989,10 @@ def delay_results(runs, chosen, jitter, drift):
 
 
 def drift_cases(chosen):
-    # the long run at the chosen setting goes first
-    return [(SNRS[1], chosen, adaptation.TURN_MIN, DRIFT_LONG)] + DRIFT_CASES
+    # the long runs at the chosen setting go first, the second with the
+    # middle subbands empty, whose turns are the smallest
+    return [(SNRS[1], chosen, adaptation.TURN_MIN, DRIFT_LONG, DRIFT_EMPTY),
+            (SNRS[1], chosen, adaptation.TURN_MIN, DRIFT_LONG, (7, 8))] + DRIFT_CASES
 
 
 def plot_delay(results, out, command, source):
@@ -1057,7 +1074,8 @@ def plot_delay(results, out, command, source):
         axis.set_title(f"{snr:.0f} dB", fontsize=8)
         axis.set_xlabel("thousands of updates with subbands 0 and 15 empty")
         axis.grid(True, which="both", linewidth=0.3)
-    long = next(case for case in delay["drift"] if case["updates"] == DRIFT_LONG)
+    long = next(case for case in delay["drift"]
+                if case["updates"] == DRIFT_LONG and tuple(case["empty"]) == DRIFT_EMPTY)
     updates = [row[0] / 1000 for row in long["trace"]]
     for column, label in ((1, "against delta"), (2, "against the turns applied"), (3, "against the need")):
         axes[2].semilogy(updates, [max(row[column], 1e-2) for row in long["trace"]], "-o", markersize=3,
@@ -1107,8 +1125,9 @@ def main(argv=None):
         jitter = {snr: pool.submit(slope_jitter, sizes, args.seed, snr) for snr in SNRS}
         jitter = {snr: future.result() for snr, future in jitter.items()}
         noise = {snr: bench_noise(jitter[snr], args.seed) for snr in SNRS}
-        drift = [pool.submit(bench_drift, d, noise[snr], updates, args.seed, turn_minimum=minimum)
-                 for snr, d, minimum, updates in drift_cases(args.delay_mu)]
+        drift = [pool.submit(bench_drift, d, noise[snr], updates, args.seed, turn_minimum=minimum,
+                             empty=empty)
+                 for snr, d, minimum, updates, empty in drift_cases(args.delay_mu)]
 
         mu = [pool.submit(case_mu, sizes, mu_shift, snr, args.seed)
               for mu_shift in (1, 2, 3, 4, 5) for snr in SNRS]
@@ -1146,6 +1165,10 @@ def main(argv=None):
         results["delay"] = delay_results(delay, args.delay_mu, jitter, drift)
         results["turn"] = turn_study(pool, seed=args.seed)
         print_turn_study(results["turn"])
+        results["turn_subbands"] = turn_subbands(pool, seed=args.seed)
+        for s, (mean, error) in results["turn_subbands"].items():
+            print(f"turn subband {s:2d}  walk per 1,000 turns {mean:+.4f} deg "
+                  f"(standard error {error:.4f})", flush=True)
 
     results["seconds"] = time.time() - started
     results["jobs"] = args.jobs
