@@ -923,11 +923,12 @@ subband that is updated does not take T.
 The rotation of 7.4.1 turns counterclockwise at z = 0, so a turned
 correction, vectored again, comes out on average half a unit beyond the angle
 phi' it was rotated to. Step 1 drops exactly that half unit, because
-(2s - 15) x T1 is odd, and the angle error that a turn leaves has no mean. For
-the radius, the vectoring shifts and the rounding of step 4 of 7.4.2 add more
-on average than GAIN_INVERSE takes off (it is 0.21 below 2^18 / G^2), and the
-truncation of x0 removes most of the difference. The drift that remains on a
-subband that stays empty is given in the loop study (Loop Study, Record).
+(2s - 15) x T1 is odd. For the radius, the vectoring shifts and the rounding
+of step 4 of 7.4.2 add more on average than GAIN_INVERSE takes off (it is
+0.21 below 2^18 / G^2), and the truncation of x0 removes most of the
+difference. The drift that remains on a subband that stays empty is given in
+the loop study (Loop Study, Record). It is largest on the middle subbands,
+whose turns are the smallest.
 
 7.7.5 Delay word
 ~~~~~~~~~~~~~~~~
