@@ -647,21 +647,25 @@ def bench_drift(delay_mu, noise, updates, seed, turn_minimum=adaptation.TURN_MIN
             worst = max(worst, abs(float(np.degrees(np.angle(ratio)))))
         return worst
 
+    def amplitude_error():
+        return max(abs(20 * math.log10(abs(complex(*state["correction"][s]) / complex(*start[s]))))
+                   for s in empty)
+
     # against the slope that delta holds, against the turns applied, and
     # against the need, which on a static chain is the correction before
     trace = []
     turned_total = 0
-    largest = {"delta": 0.0, "walk": 0.0, "need": 0.0}
+    largest = {"delta": 0.0, "walk": 0.0, "need": 0.0, "need_db": 0.0}
     for index in range(1, updates + 1):
         turned_total += int(step(empty)[1])
         moved = state["delta"] - start_delta
         errors = {"delta": error(moved), "walk": error(moved - state["turn"] + start_turn),
-                  "need": error(0)}
+                  "need": error(0), "need_db": amplitude_error()}
         for name, value in errors.items():
             largest[name] = max(largest[name], value)
         if index % (updates // points) == 0:
-            trace.append((index, errors["delta"], errors["walk"], errors["need"]))
-    return {"delay_mu": delay_mu, "noise": noise, "turn_minimum": turn_minimum,
+            trace.append((index, errors["delta"], errors["walk"], errors["need"], errors["need_db"]))
+    return {"delay_mu": delay_mu, "noise": noise, "turn_minimum": turn_minimum, "empty": list(empty),
             "slope_jitter": _per_subband(np.std([s for s in slopes if s is not None])),
             "trace": trace, "largest": largest, "turned": turned_total, "updates": updates}
 
@@ -708,6 +712,132 @@ def _bench_slope_jitter(noise, seed, count=200):
                                            False)
         slopes.append(result.slope)
     return _per_subband(np.std(slopes))
+
+
+# ---------------------------------------------------------------- error of one turn
+# A turn is followed through its steps on chains of turns of one subband. The
+# residue of a turn is the vectored angle of the new correction less the angle
+# that was rotated to, which the next turn starts from, so the walk of a chain
+# is the sum of the shift errors of a and of the residues. The radius steps
+# are relative errors in parts per million. The rules are the release 1.1
+# turn (T as pending, x0 rounded), T made odd alone, and the model's turn (T
+# made odd, x0 truncated).
+
+TURN_RULES = {"pending": (False, True), "odd": (True, True), "model": (True, False)}
+TURN_STEPS = ("shift", "rotation", "rounding", "vectoring", "residue", "turn",
+              "vectored radius", "x0", "rotated radius", "rounded radius")
+
+
+def _exact_angle(real, imag):
+    return math.atan2(imag, real) * ANGLE_TURN / (2 * math.pi)
+
+
+def turn_chain(seed, turns, rule, subband=None):
+    odd, round_start = TURN_RULES[rule]
+    rng = np.random.default_rng(seed)
+    if subband is None:
+        subband = (0, adaptation.SUBBANDS - 1)[seed % 2]
+    value = 10 ** (rng.uniform(-1, 1) / 20) * np.exp(1j * np.radians(rng.uniform(-12, 12)))
+    start = tuple(int(v) for v in fixed.from_complex(value, adaptation.CORRECTION_FRACTION,
+                                                      adaptation.CORRECTION_BITS))
+    gain = adaptation.CORDIC_GAIN
+    guard = 1 << adaptation.CORDIC_GUARD
+    correction = start
+    steps = {name: [] for name in TURN_STEPS}
+    total = 0.0
+    for _ in range(turns):
+        radius, angle = adaptation.cordic_vector(*correction)
+
+        # random T above TURN_MIN, steered to keep the subband inside the clamp
+        toward = -1 if (subband - 7.5) * angle > 0 else 1
+        if abs(angle) < 20_000 and rng.random() < 0.5:
+            toward = -toward
+        turn = int(rng.integers(adaptation.TURN_MIN, 200)) * toward
+        applied = turn | 1 if odd else turn
+        exact = (subband - 7.5) * applied
+        target = angle + adaptation.turn_angle(subband, applied)
+        if abs(target) > adaptation.PHASE_LIMIT:
+            raise ValueError("turn chain reached the phase limit")
+        if not adaptation.RADIUS_MIN <= radius <= adaptation.RADIUS_MAX:
+            raise ValueError("turn chain reached the radius limit")
+        start_radius = radius * adaptation.GAIN_INVERSE
+        if round_start:
+            start_radius = fixed.round_shift(start_radius, adaptation.GAIN_INVERSE_SHIFT)
+        else:
+            start_radius >>= adaptation.GAIN_INVERSE_SHIFT
+        x, y = adaptation.cordic_rotate(start_radius, target)
+        result = (fixed.round_shift(x, adaptation.CORDIC_GUARD),
+                  fixed.round_shift(y, adaptation.CORDIC_GUARD))
+        if rule == "model" and result != adaptation.turn_subband(correction, subband, applied):
+            raise AssertionError("turn chain differs from the model's turn")
+
+        vectored = adaptation.cordic_vector(*result)[1]
+        steps["shift"].append(target - angle - exact)
+        steps["rotation"].append(_exact_angle(x, y) - target)
+        steps["rounding"].append(_exact_angle(*result) - _exact_angle(x, y))
+        steps["vectoring"].append(vectored - _exact_angle(*result))
+        steps["residue"].append(vectored - target)
+        steps["turn"].append(vectored - angle - exact)
+        steps["vectored radius"].append(1e6 * (radius / (gain * guard * abs(complex(*correction))) - 1))
+        steps["x0"].append(1e6 * (start_radius * gain ** 2 / radius - 1))
+        steps["rotated radius"].append(1e6 * (math.hypot(x, y) / (gain * start_radius) - 1))
+        steps["rounded radius"].append(1e6 * (guard * abs(complex(*result)) / math.hypot(x, y) - 1))
+        correction = result
+        total += exact
+    walk = _exact_angle(*correction) - _exact_angle(*start) - total
+    walk_db = 20 * math.log10(abs(complex(*correction)) / abs(complex(*start)))
+    return {"steps": {name: (float(np.mean(v)), float(np.std(v))) for name, v in steps.items()},
+            "walk": walk, "walk_db": walk_db, "turns": turns}
+
+
+def turn_study(pool, chains=64, turns=20_000, seed=0):
+    """Mean and rms spread of each step of a turn, and the mean, spread and
+    standard error of the walk per 1,000 turns in degrees and dB, per rule."""
+    study = {}
+    per = turns / 1000
+    for rule in TURN_RULES:
+        runs = [pool.submit(turn_chain, seed + chain, turns, rule) for chain in range(chains)]
+        results = [run.result() for run in runs]
+        walks = np.array([r["walk"] for r in results]) * 360.0 / ANGLE_TURN
+        walks_db = np.array([r["walk_db"] for r in results])
+        study[rule] = {
+            "steps": {name: (float(np.mean([r["steps"][name][0] for r in results])),
+                             float(np.mean([r["steps"][name][1] for r in results])))
+                      for name in TURN_STEPS},
+            "walk_mean_deg": float(walks.mean() / per),
+            "walk_spread_deg": float(walks.std() / math.sqrt(per)),
+            "walk_standard_error_deg": float(walks.std() / math.sqrt(len(walks)) / per),
+            "walk_mean_db": float(walks_db.mean() / per),
+            "walk_spread_db": float(walks_db.std() / math.sqrt(per)),
+            "walk_standard_error_db": float(walks_db.std() / math.sqrt(len(walks)) / per),
+            "chains": chains, "turns": turns}
+    return study
+
+
+def turn_subbands(pool, chains=8, turns=20_000, seed=0):
+    """Walk per 1,000 turns in degrees and its standard error for each
+    subband, with the model's turn."""
+    runs = {s: [pool.submit(turn_chain, seed + chain, turns, "model", s) for chain in range(chains)]
+            for s in range(adaptation.SUBBANDS)}
+    per = turns / 1000
+    study = {}
+    for s, futures in runs.items():
+        walks = np.array([future.result()["walk"] for future in futures]) * 360.0 / ANGLE_TURN
+        study[s] = (float(walks.mean() / per), float(walks.std() / math.sqrt(len(walks)) / per))
+    return study
+
+
+def print_turn_study(study):
+    for rule, case in study.items():
+        steps = "  ".join(f"{name} {mean:+.3f} {spread:.3f}" for name, (mean, spread)
+                          in case["steps"].items())
+        print(f"turn {rule:7s} per turn (units, mean and rms): {steps}", flush=True)
+        print(f"turn {rule:7s} walk per 1,000 turns: {case['walk_mean_deg']:+.4f} deg "
+              f"(standard error {case['walk_standard_error_deg']:.4f}), spread "
+              f"{case['walk_spread_deg']:.4f} deg, {case['walk_mean_db']:+.4f} dB "
+              f"(standard error {case['walk_standard_error_db']:.4f}), spread "
+              f"{case['walk_spread_db']:.4f} dB, {case['chains']} chains of {case['turns']} turns",
+              flush=True)
 
 
 # ---------------------------------------------------------------- record
@@ -777,7 +907,8 @@ def _step_line(case):
 
 SNRS = (40.0, 20.0)
 DRIFT_UPDATES = 200_000
-DRIFT_CASES = [(snr, d, minimum, DRIFT_UPDATES)
+DRIFT_EMPTY = (0, 15)
+DRIFT_CASES = [(snr, d, minimum, DRIFT_UPDATES, DRIFT_EMPTY)
                for snr in SNRS for d in (4, 5) for minimum in (1, adaptation.TURN_MIN)]
 DRIFT_LONG = 1_000_000
 SPARSE_LOADS = ((4, 5), (2, 9), (6, 7, 8, 9), (0, 1, 2, 13, 14, 15))
@@ -843,23 +974,25 @@ def delay_results(runs, chosen, jitter, drift):
     print("delay observation path", results["observation"], flush=True)
 
     results["drift"] = []
-    for (snr, d, minimum, updates), future in zip(drift_cases(chosen), drift):
+    for (snr, d, minimum, updates, empty), future in zip(drift_cases(chosen), drift):
         case = future.result()
         case.update(snr_db=snr, loop_jitter=jitter[snr])
         results["drift"].append(case)
         largest = {name: round(value, 3) for name, value in case["largest"].items()}
         print(f"delay long empty snr {snr:4.0f} dB  loop slope jitter {jitter[snr]:.4f} deg  d {d}  "
-              f"turn minimum {minimum}  updates {updates}  turned {case['turned']}  "
+              f"turn minimum {minimum}  updates {updates}  empty {empty}  turned {case['turned']}  "
               f"largest {largest}", flush=True)
         for row in case["trace"]:
             print(f"    after {row[0]:7d}  against delta {row[1]:.3f}  walk {row[2]:.3f}  "
-                  f"need {row[3]:.3f}", flush=True)
+                  f"need {row[3]:.3f}  need {row[4]:.4f} dB", flush=True)
     return results
 
 
 def drift_cases(chosen):
-    # the long run at the chosen setting goes first
-    return [(SNRS[1], chosen, adaptation.TURN_MIN, DRIFT_LONG)] + DRIFT_CASES
+    # the long runs at the chosen setting go first, the second with the
+    # middle subbands empty, whose turns are the smallest
+    return [(SNRS[1], chosen, adaptation.TURN_MIN, DRIFT_LONG, DRIFT_EMPTY),
+            (SNRS[1], chosen, adaptation.TURN_MIN, DRIFT_LONG, (7, 8))] + DRIFT_CASES
 
 
 def plot_delay(results, out, command, source):
@@ -941,7 +1074,8 @@ def plot_delay(results, out, command, source):
         axis.set_title(f"{snr:.0f} dB", fontsize=8)
         axis.set_xlabel("thousands of updates with subbands 0 and 15 empty")
         axis.grid(True, which="both", linewidth=0.3)
-    long = next(case for case in delay["drift"] if case["updates"] == DRIFT_LONG)
+    long = next(case for case in delay["drift"]
+                if case["updates"] == DRIFT_LONG and tuple(case["empty"]) == DRIFT_EMPTY)
     updates = [row[0] / 1000 for row in long["trace"]]
     for column, label in ((1, "against delta"), (2, "against the turns applied"), (3, "against the need")):
         axes[2].semilogy(updates, [max(row[column], 1e-2) for row in long["trace"]], "-o", markersize=3,
@@ -991,8 +1125,9 @@ def main(argv=None):
         jitter = {snr: pool.submit(slope_jitter, sizes, args.seed, snr) for snr in SNRS}
         jitter = {snr: future.result() for snr, future in jitter.items()}
         noise = {snr: bench_noise(jitter[snr], args.seed) for snr in SNRS}
-        drift = [pool.submit(bench_drift, d, noise[snr], updates, args.seed, turn_minimum=minimum)
-                 for snr, d, minimum, updates in drift_cases(args.delay_mu)]
+        drift = [pool.submit(bench_drift, d, noise[snr], updates, args.seed, turn_minimum=minimum,
+                             empty=empty)
+                 for snr, d, minimum, updates, empty in drift_cases(args.delay_mu)]
 
         mu = [pool.submit(case_mu, sizes, mu_shift, snr, args.seed)
               for mu_shift in (1, 2, 3, 4, 5) for snr in SNRS]
@@ -1028,6 +1163,12 @@ def main(argv=None):
         print("calibration", results["calibration"], flush=True)
 
         results["delay"] = delay_results(delay, args.delay_mu, jitter, drift)
+        results["turn"] = turn_study(pool, seed=args.seed)
+        print_turn_study(results["turn"])
+        results["turn_subbands"] = turn_subbands(pool, seed=args.seed)
+        for s, (mean, error) in results["turn_subbands"].items():
+            print(f"turn subband {s:2d}  walk per 1,000 turns {mean:+.4f} deg "
+                  f"(standard error {error:.4f})", flush=True)
 
     results["seconds"] = time.time() - started
     results["jobs"] = args.jobs
