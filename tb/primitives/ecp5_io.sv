@@ -5,18 +5,22 @@
 
 `timescale 1ps/1ps
 
-// Bit order follows the vendor's simulation models of the two cells: D0 and
-// Q0 are first in time, D3 and Q3 last. Their latency is shorter than the
-// vendor's models (Clock and Reset Plan, section 3).
+// Both cells follow the vendor's simulation models register for register, so
+// their bit order (D0 and Q0 first in time), their latency and the word
+// boundary after a reset are the vendor's. RST is asynchronous, and a word
+// counter in each cell starts on the first ECLK rising edge after RST falls,
+// the same edge on which CLKDIVF starts SCLK when the edge clock is stopped
+// during the release (Clock and Reset Plan, section 3).
 
 // ============================================================================
 // IDDRX2F
 // ============================================================================
 
-// D is sampled on both ECLK edges. At each SCLK rising edge the four samples
-// taken strictly before that edge appear on Q0 to Q3. A sample taken at the
-// same instant as the SCLK edge goes to the next word, whatever order the
-// simulator runs the two processes in.
+// D is sampled on both ECLK edges, and each sample passes two more ECLK
+// rising edges. On every second rising edge of the word counter the four
+// oldest samples are held, the one taken on a rising edge first, and SCLK
+// takes the held word. ALIGNWD must stay low, because word slip is not
+// modelled.
 module IDDRX2F #(
   parameter string GSR = "ENABLED"
 ) (
@@ -31,27 +35,72 @@ module IDDRX2F #(
   output logic Q0
 );
 
-  logic [3:0] samples;
-  logic [3:0] samples_before;
-  realtime    sample_time = -1;
+  logic       rise_sample;
+  logic       fall_sample;
+  logic [1:0] rise_delayed;
+  logic [1:0] fall_delayed;
+  logic       count_hold;
+  logic       count;
+  logic       load;
+  logic [3:0] held;
   logic [3:0] word;
 
   initial begin
-    samples = '0;
-    word    = '0;
+    rise_sample  = 1'b0;
+    fall_sample  = 1'b0;
+    rise_delayed = '0;
+    fall_delayed = '0;
+    count_hold   = 1'b1;
+    count        = 1'b0;
+    load         = 1'b0;
+    held         = '0;
+    word         = '0;
   end
 
-  always @(ECLK) begin
-    samples_before = samples;
-    samples        = {samples[2:0], D};
-    sample_time    = $realtime;
-  end
+  // samples
+  always @(posedge ECLK or posedge RST)
+    if (RST) rise_sample <= 1'b0;
+    else     rise_sample <= D;
 
-  always @(posedge SCLK or posedge RST) begin
-    if (RST)                             word <= '0;
-    else if (sample_time == $realtime)   word <= samples_before;
-    else                                 word <= samples;
-  end
+  always @(negedge ECLK or posedge RST)
+    if (RST) fall_sample <= 1'b0;
+    else     fall_sample <= D;
+
+  // index 1 holds the older sample
+  always @(posedge ECLK or posedge RST)
+    if (RST) begin
+      rise_delayed <= '0;
+      fall_delayed <= '0;
+    end else begin
+      rise_delayed <= {rise_delayed[0], rise_sample};
+      fall_delayed <= {fall_delayed[0], fall_sample};
+    end
+
+  // word counter
+  always @(posedge ECLK or posedge RST)
+    if (RST) count_hold <= 1'b1;
+    else     count_hold <= 1'b0;
+
+  always @(posedge ECLK or posedge count_hold)
+    if (count_hold) begin
+      count <= 1'b0;
+      load  <= 1'b0;
+    end else begin
+      count <= ~count;
+      load  <= count;
+    end
+
+  always @(posedge ECLK)
+    if (ALIGNWD === 1'b1 && !RST) $fatal(1, "IDDRX2F %m: ALIGNWD is not modelled");
+
+  // held word, Q0 to Q3
+  always @(posedge ECLK or posedge RST)
+    if (RST)       held <= '0;
+    else if (load) held <= {rise_delayed[1], fall_delayed[1], rise_delayed[0], fall_delayed[0]};
+
+  always @(posedge SCLK or posedge RST)
+    if (RST) word <= '0;
+    else     word <= held;
 
   assign Q0 = word[3];
   assign Q1 = word[2];
@@ -65,8 +114,12 @@ endmodule
 // ============================================================================
 
 // D0 to D3 are taken at each SCLK rising edge, as they stood just before it.
-// The word leaves from the first ECLK rising edge strictly after that SCLK
-// edge, one bit per ECLK edge, D0 first.
+// On every second rising edge of the word counter the taken word is held,
+// and the word held before it is split into the bits of the high phases (D0,
+// D2) and of the low phases (D1, D3). A high-phase bit is registered on the
+// falling edge before its phase and a low-phase bit on the rising edge, so
+// D0 leaves in the high phase that starts three ECLK rising edges after the
+// word was held.
 module ODDRX2F #(
   parameter string GSR = "ENABLED"
 ) (
@@ -83,55 +136,78 @@ module ODDRX2F #(
   logic [3:0] data;
   logic [3:0] data_before;
   realtime    data_time = -1;
-  logic [3:0] latched;
-  realtime    latched_time = -1;
-  logic [3:0] shifting;
-  realtime    loaded_time = -1;
-  int         bit_index;
-  logic       out_bit;
+  logic [3:0] taken;
+  logic       count_hold;
+  logic       count;
+  logic       load;
+  logic [3:0] held;
+  logic [1:0] high_bits;
+  logic [1:0] low_bits;
+  logic       high_out;
+  logic       low_out;
 
   initial begin
-    data      = '0;
-    latched   = '0;
-    shifting  = '0;
-    bit_index = 4;
-    out_bit   = 1'b0;
+    data       = '0;
+    taken      = '0;
+    count_hold = 1'b1;
+    count      = 1'b0;
+    load       = 1'b0;
+    held       = '0;
+    high_bits  = '0;
+    low_bits   = '0;
+    high_out   = 1'b0;
+    low_out    = 1'b0;
   end
 
+  // taken word, D0 in bit 0
   always @(D0 or D1 or D2 or D3) begin
     if (data_time != $realtime) data_before = data;
     data      = {D3, D2, D1, D0};
     data_time = $realtime;
   end
 
-  always @(posedge SCLK or posedge RST) begin
-    if (RST) begin
-      latched      = '0;
-      latched_time = -1;
-    end else begin
-      latched      = (data_time == $realtime) ? data_before : data;
-      latched_time = $realtime;
-    end
-  end
+  always @(posedge SCLK or posedge RST)
+    if (RST) taken <= '0;
+    else     taken <= (data_time == $realtime) ? data_before : data;
 
-  always @(ECLK) begin
-    if (RST) begin
-      bit_index = 4;
-      out_bit   = 1'b0;
-    end else begin
-      if (ECLK && latched_time > loaded_time && latched_time < $realtime) begin
-        shifting    = latched;
-        loaded_time = $realtime;
-        bit_index   = 0;
-      end
-      if (bit_index < 4) begin
-        out_bit   = shifting[bit_index];
-        bit_index = bit_index + 1;
-      end
-    end
-  end
+  // word counter
+  always @(posedge ECLK or posedge RST)
+    if (RST) count_hold <= 1'b1;
+    else     count_hold <= 1'b0;
 
-  assign Q = out_bit;
+  always @(posedge ECLK or posedge count_hold)
+    if (count_hold) begin
+      count <= 1'b0;
+      load  <= 1'b0;
+    end else begin
+      count <= ~count;
+      load  <= count;
+    end
+
+  // held word and the two bit pairs, index 0 leaving first
+  always @(posedge ECLK or posedge RST)
+    if (RST) begin
+      held      <= '0;
+      high_bits <= '0;
+      low_bits  <= '0;
+    end else if (load) begin
+      held      <= taken;
+      high_bits <= {held[2], held[0]};
+      low_bits  <= {held[3], held[1]};
+    end else begin
+      high_bits <= {1'b0, high_bits[1]};
+      low_bits  <= {1'b0, low_bits[1]};
+    end
+
+  always @(negedge ECLK or posedge RST)
+    if (RST) high_out <= 1'b0;
+    else     high_out <= high_bits[0];
+
+  always @(posedge ECLK or posedge RST)
+    if (RST) low_out <= 1'b0;
+    else     low_out <= low_bits[0];
+
+  assign Q = ECLK ? high_out : low_out;
 
 endmodule
 
@@ -172,6 +248,12 @@ module DELAYG #(
 
 endmodule
 
+// DELAYF follows the vendor's model. The taps move on a falling edge of MOVE
+// while CFLAG is low, in the direction taken at the move before, and that
+// edge takes DIRECTION for the next move, so the first move after a change of
+// DIRECTION still goes the old way. LOADN low loads DEL_VALUE and the up
+// direction. CFLAG rises at 127 going up or at 0 going down, and it then
+// blocks every move until LOADN. Only USER_DEFINED delays the input.
 module DELAYF #(
   parameter string DEL_MODE  = "USER_DEFINED",
   parameter int    DEL_VALUE = 0
@@ -186,25 +268,37 @@ module DELAYF #(
 
   localparam longint TAP_PS = 25;
 
-  int taps;
+  string mode;
+  bit    user_defined;
+  int    taps;
+  bit    down;
+  logic  move_enable;
 
   initial begin
-    taps  = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
-    Z     = 1'b0;
-    CFLAG = 1'b0;
+    mode         = DEL_MODE;
+    user_defined = mode == "USER_DEFINED";
+    taps         = user_defined ? DEL_VALUE : 0;
+    down         = 1'b0;
+    Z            = 1'b0;
+    CFLAG        = 1'b0;
   end
 
-  always @(negedge LOADN) taps = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
+  assign move_enable = MOVE & ~CFLAG;
 
-  always @(posedge MOVE) begin
-    if (LOADN) begin
-      if (DIRECTION) taps = (taps == 0)   ? 0   : taps - 1;
-      else           taps = (taps == 127) ? 127 : taps + 1;
-      CFLAG = (taps == 0) || (taps == 127);
+  // A move that CFLAG itself ends leaves the taps where they are.
+  always @(negedge move_enable or negedge LOADN)
+    if (!LOADN) begin
+      taps = user_defined ? DEL_VALUE : 0;
+      down = 1'b0;
+    end else begin
+      if (!down && (!CFLAG || taps == 0))       taps = (taps + 1) % 128;
+      else if (down && (!CFLAG || taps == 127)) taps = (taps + 127) % 128;
+      down = DIRECTION;
     end
-  end
 
-  always @(A) Z <= #(TAP_PS * taps) A;
+  always @(taps) CFLAG = (taps == 127 && !down) || (taps == 0 && down);
+
+  always @(A) Z <= #(user_defined ? TAP_PS * taps : 0) A;
 
 endmodule
 
