@@ -9,10 +9,12 @@
 // EHXPLLL
 // ============================================================================
 
-// The feedback output is aligned to the divided reference, and every output
-// sits (CPHASE + FPHASE/8) VCO cycles from it, relative to the feedback
-// output's own setting. CLKFB is taken as wired to the output that
-// FEEDBK_PATH names. The ENCLKx ports are not modelled.
+// The feedback output is aligned to the divided reference. Every output is
+// delayed after its divider by the vendor's rule, (CPHASE + 1) VCO cycles for
+// CPHASE below DIV - 1 and (CPHASE - DIV + 1) from there on, plus FPHASE/8,
+// and it sits that delay less the feedback output's own from the feedback
+// output. CLKFB is taken as wired to the output that FEEDBK_PATH names. The
+// ENCLKx ports are not modelled.
 module EHXPLLL #(
   parameter int    CLKI_DIV         = 1,
   parameter int    CLKFB_DIV        = 1,
@@ -95,12 +97,17 @@ module EHXPLLL #(
   endfunction
 
   function automatic real phase(int index);
+    int coarse;
+    int fine;
     case (index)
-      0:       return real'(CLKOP_CPHASE)  + real'(CLKOP_FPHASE)  / 8.0;
-      1:       return real'(CLKOS_CPHASE)  + real'(CLKOS_FPHASE)  / 8.0;
-      2:       return real'(CLKOS2_CPHASE) + real'(CLKOS2_FPHASE) / 8.0;
-      default: return real'(CLKOS3_CPHASE) + real'(CLKOS3_FPHASE) / 8.0;
+      0:       begin coarse = CLKOP_CPHASE;  fine = CLKOP_FPHASE;  end
+      1:       begin coarse = CLKOS_CPHASE;  fine = CLKOS_FPHASE;  end
+      2:       begin coarse = CLKOS2_CPHASE; fine = CLKOS2_FPHASE; end
+      default: begin coarse = CLKOS3_CPHASE; fine = CLKOS3_FPHASE; end
     endcase
+    coarse = coarse - divide(index) + 1;
+    if (coarse < 0) coarse = coarse + divide(index);
+    return real'(coarse) + real'(fine) / 8.0;
   endfunction
 
   // String parameters are copied into variables before they are compared,
