@@ -45,7 +45,7 @@ module card_tb;
   card_top dut (.*);
 
   fronthaul_model fronthaul (.layer_clk (layer_clk), .layer_data (layer_data));
-  frontend_model  frontend  (.ant_clk (ant_clk), .ant_data (ant_data));
+  frontend_model  frontend  (.ant_clk (ant_clk), .ant_data (ant_data), .serializer_reset (dut.clocks.tx_div_rst));
   obs_link_driver obs_link  (.obs_clk (obs_clk), .obs_data (obs_data));
   spi_master      spi       (.spi_sck (spi_sck), .spi_cs_n (spi_cs_n), .spi_mosi (spi_mosi),
                              .spi_miso (spi_miso));
@@ -85,6 +85,8 @@ module card_tb;
 
   task automatic finish_test();
     if (spi.timing_errors > 0) fail({"SPI ", spi.first_timing_error});
+    if (frontend.reset_edges > 0)
+      $display("antenna data edges at a serializer reset, not judged: %0d", frontend.reset_edges);
     if (frontend.window_errors > 0)
       fail($sformatf("%0d antenna data edges inside the receiver window, first at %0d ps",
                      frontend.window_errors, frontend.first_window_error));

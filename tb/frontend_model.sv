@@ -10,7 +10,8 @@ module frontend_model
   import tb_pkg::*;
 (
   input  logic        ant_clk,
-  input  logic [15:0] ant_data
+  input  logic [15:0] ant_data,
+  input  logic        serializer_reset
 );
 
   // The receiver window is an assumption: every data edge must lie at least
@@ -20,20 +21,33 @@ module frontend_model
   AntennaFrame frames [$];
   int          window_errors;
   longint      first_window_error = -1;
+  int          reset_edges;
   int          lane_errors;
   int          idle_errors;
   int          relocks;
   bit          locked;
 
   // ---------------------------------------------------------------- centring
+  // The card's serializer reset is asynchronous, so a data edge at the
+  // instant it rises can fall anywhere in the bit. Such an edge is counted
+  // apart and not judged, because that reset cuts the frame in flight and
+  // the link starts again from the idle pattern. The reset reaches the pins
+  // only after the rise is seen here.
   longint last_clock_edge = -1_000_000;
   longint last_data_edge  = -1_000_000;
+  longint last_reset_rise = -1;
+
+  always @(posedge serializer_reset) last_reset_rise = $time;
 
   always @(ant_data) begin
     last_data_edge = $time;
     if ($time - last_clock_edge < WINDOW_PS && $time > 0) begin
-      window_errors++;
-      if (first_window_error < 0) first_window_error = $time;
+      if ($time == last_reset_rise) begin
+        reset_edges++;
+      end else begin
+        window_errors++;
+        if (first_window_error < 0) first_window_error = $time;
+      end
     end
   end
 
@@ -51,6 +65,7 @@ module frontend_model
     bit_count     = 0;
     locked        = 1'b0;
     window_errors = 0;
+    reset_edges   = 0;
     lane_errors   = 0;
     idle_errors   = 0;
     relocks       = 0;
@@ -63,7 +78,7 @@ module frontend_model
   endfunction
 
   always @(ant_clk) begin
-    if ($time - last_data_edge < WINDOW_PS && $time > 0) begin
+    if ($time - last_data_edge < WINDOW_PS && $time > 0 && last_data_edge != last_reset_rise) begin
       window_errors++;
       if (first_window_error < 0) first_window_error = $time;
     end
