@@ -46,6 +46,22 @@ settings are given below. The CPHASE values follow the convention of ecppll
 (the primary output at 0), so the 90 degree output is one VCO period later
 than the 0 degree output.
 
+The vendor's simulation model of EHXPLLL delays each output after its divider
+by (CPHASE + 1) VCO periods for CPHASE below DIV - 1, by none at DIV - 1 and
+by CPHASE - DIV + 1 above it, plus FPHASE/8, and the testbench model takes
+the same rule for the phases between outputs. That model does not close the
+feedback loop. It starts the VCO on a ref_clk edge and warns when the
+feedback output has a delay of its own, as CLKOP has here (CPHASE 0 with DIV
+2, one VCO period). It then puts every PLL_UR output 2 ns later against
+ref_clk than the testbench model, which aligns CLKOP with ref_clk as a closed
+loop does, and the dsp clock 1.389 ns later by the same rule, while the
+outputs keep their phases to one another. With CPHASE 1, 3, 9 and 4 on CLKOP, CLKOS, CLKOS2 and CLKOS3 and
+7 on the dsp CLKOP the phases between outputs stay as given below, the
+warning goes, and both models put CLKOP on ref_clk (Primitive Models,
+Record). Whether the device aligns CLKOP with ref_clk at the settings below
+was not found in the material read. If it does not, the core clock and the
+sync_in window (FPGA Interface Specification, section 3.5) move by 2 ns.
+
 ==============  ============  ============================  =================
 Setting         PLL_UR        Output                        dsp PLL
 ==============  ============  ============================  =================
@@ -124,31 +140,51 @@ ODDRX2F, D0 and D2 leave in the high phases of the edge clock and D1 and D3
 in the low phases, D0 first. The primitive descriptions of the ECP5 and
 ECP5-5G High-Speed I/O Interface technical note and of the FPGA Libraries
 Reference Guide were not among the material that could be read, so the
-vendor's models are the only evidence. The testbench models follow the same
-order.
+vendor's models are the only evidence.
 
-The vendor's models and the testbench models were also run side by side, on
-the testbench models of commit e1325d4, outside the repository, since the
-vendor's files are not part of the project. The cells and a CLKDIVF left
-reset while the edge clock was stopped, as in section 4.4, a pseudo-random
-stream fed both IDDRX2F and a counter fed both ODDRX2F. Both pairs gave the
-order above. The latencies differ, as given in the following table, and the
-testbench models were left as they are.
+The testbench models of both cells follow the vendor's models register for
+register (Card Testbench and Test Plan, section 2), so they have the vendor's
+order, latency and word boundary. Each cell holds a word counter that starts
+on the first rising edge of the edge clock after RST falls. RST is released
+while the edge clock is stopped, so that edge is also the one on which
+CLKDIVF starts SCLK, and the latency is the same after every reset and
+relink. The latency of the cells is given in the following table in periods
+T of the edge clock (4 ns at 500 Mb/s, 5.556 ns at 360 Mb/s).
 
-=======  ===============================================  ===========  ===========
-Cell     Vendor's model against the testbench model       500 Mb/s     360 Mb/s
-=======  ===============================================  ===========  ===========
-ODDRX2F  6 bit periods later                              12 ns        \-
-IDDRX2F  5 bit periods later, word boundary one bit away  10 ns        13.9 ns
-=======  ===============================================  ===========  ===========
+=======  ==============================================  =======  ==========  ==========
+Cell     Path                                            Latency  500 Mb/s    360 Mb/s
+=======  ==============================================  =======  ==========  ==========
+IDDRX2F  edge-clock edge that samples the Q0 bit to the  4 T      16 ns       22.222 ns
+         SCLK edge that presents it
+ODDRX2F  SCLK edge that takes D0 to the start of D0 at   4 T      16 ns       \-
+         the pin
+=======  ==============================================  =======  ==========  ==========
 
-The word boundary does not matter, because every receiver finds it from the
-idle pattern. With the vendor's timing the antenna markers leave 12 ns later
-against sync_in than in the testbench, so the latency of 1,118.763 ns at the
-pins becomes about 1,131 ns (limit 3 µs). A layer marker reaches the core
-10 ns later, which shortens its lead by 1.25 core cycles for the same send
-time, and the observation words arrive 13.9 ns later, which moves no sample,
-because frames are aligned on their markers.
+Against the testbench models used up to commit 8c61aa1, the antenna lanes are
+6 bit periods (12 ns) later, and the layer and observation lanes 4 bit
+periods (8 ns and 11.111 ns) later, with the same word boundary. With these
+cells the latency at the pins at release_offset 160 is 1,130.763 ns, 12 ns
+more than before, because the release and the framer follow the timer and
+only the antenna side adds to it. A layer marker is seen in the core one
+cycle later, so for the same send time its lead is one cycle shorter (90
+cycles for the testbench's fronthaul, ARRIVAL_PHASE reading 70). The
+observation words arrive 11.111 ns later, which moves no sample, because
+frames are aligned on their markers. These figures were measured on commit
+83c5415 (Primitive Models, Record).
+
+No vendor model of CLKDIVF was found, so the edge on which SCLK starts is the
+testbench model's. If it started one edge-clock period later, as the
+vendor's CLKDIVG of the CrossLink family does, the IDDRX2F would be 2 bit
+periods shorter and the ODDRX2F 2 bit periods longer, and the latency at the
+pins would be 4 ns longer.
+
+The RST input of both cells is asynchronous, so the antenna lanes go low at
+the instant the serializer reset (tx_phy_rst) rises. At a full-card reset the
+edge clock still runs at that instant, and a lane can change anywhere in its
+bit, also within 0.5 ns of an ant_clk edge. The reset cuts the frame in flight
+anyway, and the front-end card realigns on the idle pattern when the link
+starts again. At a core start retry the reset rises on an edge-clock edge, at
+the same instant as a regular bit change.
 
 4 Resets
 ========

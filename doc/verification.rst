@@ -51,7 +51,7 @@ Specification, section 3.5, requires the source to change it.
 
 The fronthaul model sends layer_frames.hex after a stretch of idle words,
 with frame 0 leaving 60 words after a symbol boundary, so that the arrival
-lead at the default release offset is about 80 cycles. Every bit leaves at
+lead at the default release offset is 90 cycles. Every bit leaves at
 its nominal time plus a slow wander (300 ps amplitude, 37 µs period), so the
 fronthaul is frequency-locked to ref_clk on average. The forwarded clock edge
 sits half a UI after each bit. The model can stop its clock (data and clock
@@ -71,6 +71,12 @@ It locks when one nibble rotation shows 4'b1100 on every lane for 16 words,
 frames on the marker, checks the header (zero fields), the CRC-32 and the
 idle words, and stores every frame with the time of its first marker bit at
 the pins. A marker nibble on some lanes only counts as a lane error.
+
+Every antenna data edge must lie 0.5 ns or more from every ant_clk edge
+(section 1.3). An edge at the instant the card's serializer reset
+(clocks.tx_div_rst) rises is counted apart and not judged, because that
+reset is asynchronous and cuts the frame in flight (Clock and Reset Plan,
+section 3). The log gives the count.
 
 1.3 Board and receiver budget
 -----------------------------
@@ -109,9 +115,10 @@ Cell           Behaviour
 =============  ==============================================================
 EHXPLLL        VCO period from the measured CLKI period, CLKI_DIV, CLKFB_DIV
                and the divider of the output named by FEEDBK_PATH. That
-               output is aligned to CLKI, and every other output sits
-               (CPHASE + FPHASE/8) VCO cycles from it, relative to the
-               feedback output's own setting. Disabled outputs stay low.
+               output is aligned to CLKI, and every other output sits from
+               it by the difference of their divider delays, taken by the
+               vendor's rule (Clock and Reset Plan, section 2). Disabled
+               outputs stay low.
                LOCK rises 2 µs after the outputs start. A CLKI silent
                for four of its periods stops the outputs and drops LOCK,
                and the model locks again once CLKI returns. ENCLKx and the
@@ -126,20 +133,33 @@ CLKDIVF        DIV "2.0". Asynchronous RST. The first CLKI rising edge after
                release edge (design review finding R4). ALIGNWD holds one
                cycle.
 ECLKBRIDGECS   multiplexer on SEL
-IDDRX2F        D sampled on both ECLK edges. At each SCLK rising edge the
-               four samples taken strictly before it appear with Q0 the
-               earliest and Q3 the latest.
-ODDRX2F        D0 to D3 taken at each SCLK rising edge, sent from the next
-               ECLK rising edge, D0 first.
+IDDRX2F        the vendor's model register for register. D sampled on both
+               ECLK edges, passed through two more ECLK rising edges and
+               held on every second rising edge of a word counter that
+               starts on the first one after RST falls. SCLK takes the held
+               word, Q0 the earliest sample (a rising-edge one), four ECLK
+               periods after the edge that sampled it. Asynchronous RST.
+               ALIGNWD high stops the simulation.
+ODDRX2F        the vendor's model register for register. D0 to D3 taken at
+               each SCLK rising edge, held on every second rising edge of
+               the word counter and split into high-phase (D0, D2) and
+               low-phase (D1, D3) bits, D0 leaving four ECLK periods after
+               the SCLK edge that took it. Asynchronous RST, which sets Q
+               low at once.
 DELAYG         transport delay of DEL_VALUE taps of 25 ps (USER_DEFINED).
                ECLK_CENTERED adds nothing, because it matches an edge clock
                insertion that the clock models take as zero. Any other mode
                stops the simulation.
-DELAYF         as DELAYG, with LOADN, MOVE and DIRECTION
+DELAYF         the vendor's model. One tap per falling MOVE edge while CFLAG
+               is low, in the direction taken at the move before. LOADN low
+               loads DEL_VALUE and the up direction. CFLAG at 127 going up
+               or 0 going down blocks moves until LOADN. Only USER_DEFINED
+               delays. Not instantiated by the RTL.
 OBZ            O follows I, and T high sets O to high impedance
 DCCA           clock gate on the falling edge
 MULT18X18D     signed A and B with input and output registers on CLK0, each
-               with its selected clock enable, as dsp_mult uses the block.
+               with its selected clock enable, as dsp_mult uses the block,
+               so the product follows its operands by two CLK0 edges.
                Any other parameter value, an asserted register reset, an
                unsigned operand or a shifted source stops the simulation.
 DP16KD         netlist runs only (tb/primitives/ecp5_ram.sv). Both ports of
@@ -151,14 +171,26 @@ DP16KD         netlist runs only (tb/primitives/ecp5_ram.sv). Both ports of
 =============  ==============================================================
 
 The models take Q0 and D0 as first in time. rx_phy and antenna_phy map Q0
-and D0 to bit 4n+3, the first bit of the nibble, which agrees with them. The
-vendor's simulation models of IDDRX2F and ODDRX2F give the same order, but
-they pass a bit through 5 (IDDRX2F) and 6 (ODDRX2F) bit periods later than
-the models here, so the testbench shows a latency at the pins about 12 ns
-shorter than the vendor's models would (Clock and Reset Plan, section 3).
-The vendor's primitive descriptions were not read. The MULT18X18D model
-was written from the cell's parameters and has not been compared with a
-vendor simulation model, because none is installed.
+and D0 to bit 4n+3, the first bit of the nibble, which agrees with them.
+
+The IDDRX2F, ODDRX2F, DELAYF, DELAYG, MULT18X18D and EHXPLLL models were run
+side by side with the vendor's simulation models, outside the repository,
+because the vendor's files are not part of the project (Primitive Models,
+Record). IDDRX2F, ODDRX2F and DELAYF give the same outputs as the vendor's
+models, and MULT18X18D the same products in the mode that dsp_mult uses. The
+vendor's MULT18X18D has no clock enables and resets every register from RST0,
+so the enables and resets of the model here were not compared. The DELAYG
+model gives the same delay as the vendor's CrossLink DELAYG in USER_DEFINED
+mode, the only vendor DELAYG found. That model delays
+ECLK_CENTERED by 28 taps, where the model here adds nothing, because the mode
+matches an insertion delay that the clock models take as zero. No vendor model
+of ECLKSYNCB, CLKDIVF or DP16KD was found. The vendor's EHXPLLL gives the same
+periods and the same phases between outputs, but it does not close the
+feedback loop, so at the card's settings it places the outputs later against
+CLKI (Clock and Reset Plan, section 2). Its LOCK rises about 0.26 µs after the
+reference starts, against 2 µs here, and for its first four feedback edges its
+outputs carry a 100 MHz placeholder clock, which the model here does not copy.
+The vendor's primitive descriptions were not read.
 
 The netlist runs of section 6.6 take the cells that synthesis adds (LUT4,
 TRELLIS_FF, CCU2C, TRELLIS_DPR16X4) from yosys's own simulation models,
@@ -169,8 +201,8 @@ Verilator takes no tri-state through yosys' model of the cell. The yosys cell li
 declares DP16KD only as a black box without behaviour, and it has no model
 of MULT18X18D or of the clock and I/O cells, so the testbench's models above
 stand in for them. The DP16KD model was written from the cell's parameters
-and from the way yosys connects the cell, and like the others it has not
-been compared with a vendor model.
+and from the way yosys connects the cell. No vendor model of the cell was
+found to compare it with.
 
 3 Cases and Events
 ==================
@@ -636,16 +668,16 @@ given in the following table.
 =====================  ==========  ====================  =========================
 Event (frame, word)    Move        Expected marker gap   Lead after the reload
 =====================  ==========  ====================  =========================
-8, 100                 -177        323 cycles            18 cycles
-20, 100                +177        677 cycles            195 cycles
-32, 100                -176        324 cycles            19 cycles
+8, 100                 -177        323 cycles            17 cycles
+20, 100                +177        677 cycles            194 cycles
+32, 100                -176        324 cycles            18 cycles
 44, 100                SYNC_ERR    reads 3               \-
 =====================  ==========  ====================  =========================
 
 A reload that puts a start right after the CRC word brings the release 177
 cycles closer to the layer stream. The lead must therefore be at least 185
 cycles before it to stay at 8 or more after it, so the case starts with a lead
-of 195. That is outside the window of 8 to 135, so the arrival alarm is set
+of 194. That is outside the window of 8 to 135, so the arrival alarm is set
 until the first reload, which the test does not read. The case ends with the lower lead, because a first version that moved back a
 second time lost the last 8 subcarriers of its last layer frame
 when the stream ended at lead 195.
