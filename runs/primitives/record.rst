@@ -185,6 +185,9 @@ antenna edges at a serializer reset        3, all in latency_resets, not judged
 ``make tb-full`` (full-size frames)        smoke and tb_selfcheck pass, 7 of 7 frames
                                            bit for bit, latency 1,130.763 ns without
                                            wander, 1,131.044 ns at most with it
+``make netlist-smoke``                     smoke and tb_selfcheck pass on the
+                                           synthesized netlist, 7 of 7 frames bit for
+                                           bit, latency 1,130.763 ns without wander
 ``make four-state``                        pass, no X at a pin from the release of rst_n
                                            to 504.6 µs or in 45 register reads; the run
                                            with an X put into the CRC error counter
@@ -209,7 +212,8 @@ MULT18X18D has no clock enables and no register resets but RST0, so the
 enables and resets of the testbench model were not compared. Whether the
 device keeps CLKOP on ref_clk at the card's CPHASE settings, as the testbench
 model does and the vendor's model does not, was not found (section 6). The
-netlist runs and the planted faults were not repeated with the new models. The vendor's primitive descriptions were not read.
+short-frame netlist run (``make netlist-loop``), the planted faults and line
+coverage were not repeated with the new models. The vendor's primitive descriptions were not read.
 
 6 EHXPLLL
 =========
