@@ -103,8 +103,10 @@ stops the simulation on a reset, an unsigned operand or a shifted source.
 Commit 8bad45a rewrote the IDDRX2F and ODDRX2F models to follow the vendor's
 models register for register, and the DELAYF model to follow the vendor's
 DELAYF. The DDR latency is given in the Clock and Reset Plan, section 3. The
-new models were checked against the vendor's in both simulators with the
-same benches (section 2), and they agree in both.
+new DDR models were checked against the vendor's in both simulators with the
+same benches (section 2), and they agree in both. The DELAYF and EHXPLLL
+benches ran in Icarus only, because the vendor's DELAYF does not finish a
+time step in Verilator. The new DELAYF model runs in both.
 
 The word counter of each DDR cell starts on the first edge-clock rising edge
 after RST falls, the edge on which the testbench's CLKDIVF starts SCLK. With
@@ -188,6 +190,7 @@ antenna edges at a serializer reset        3, all in latency_resets, not judged
 ``make netlist-smoke``                     smoke and tb_selfcheck pass on the
                                            synthesized netlist, 7 of 7 frames bit for
                                            bit, latency 1,130.763 ns without wander
+planted faults, flow/plant_faults.py       11 caught, 0 missed, F1 equivalent
 ``make four-state``                        pass, no X at a pin from the release of rst_n
                                            to 504.6 µs or in 45 register reads; the run
                                            with an X put into the CRC error counter
@@ -212,8 +215,9 @@ MULT18X18D has no clock enables and no register resets but RST0, so the
 enables and resets of the testbench model were not compared. Whether the
 device keeps CLKOP on ref_clk at the card's CPHASE settings, as the testbench
 model does and the vendor's model does not, was not found (section 6). The
-short-frame netlist run (``make netlist-loop``), the planted faults and line
-coverage were not repeated with the new models. The vendor's primitive descriptions were not read.
+short-frame netlist run (``make netlist-loop``), the full-size loop runs and
+line coverage were not repeated with the new models. The vendor's primitive
+descriptions were not read.
 
 6 EHXPLLL
 =========
