@@ -27,10 +27,13 @@ margin, from the runs and reports that the table names. Findings V1 to V8 came
 from a search of the vendor's documents and simulation models for the device
 figures that the budgets had assumed, and from nextpnr-ecp5's cell figures and
 the routed delays of the release seeds read beside them. Finding V9 came from
-reading the DSP blocks of the routed seeds. Findings D1 to D5 came from a
+reading the DSP blocks of the routed seeds, and findings V10 to V12 from
+setting every parameter of the vendor cells beside the bitstream's settings
+(Hand-off, section 9). Findings D1 to D5 came from a
 review of the per-antenna delay term's plan, given the requirements, the plan
-and the specification, before design work on the term, and finding D6 from the
-loop study of the term.
+and the specification, before design work on the term, finding D6 from the
+loop study of the term, finding D7 from a card test of a calibration in
+service, and finding D8 from a second loop study of the walk of D6.
 
 The fix in the table is the one that the specification takes, and the column
 Taken in gives its section, or flow where the fix lies in the build flow.
@@ -66,7 +69,10 @@ The place and route results are those of the release run, given in the Place
 and Route of the Card, Record, except for C9, whose run is given in section
 17 of that record. The rows D1 to D5 name the release 1.1 run on 9cf5215,
 given in the README, in which every test of the delay term passed. D6 names
-the loop study's run, in which the longest empty subband missed its 1°.
+the loop study's run, in which the longest empty subband missed its 1°, and
+D8 the loop study's run with the turn of D8, in which it met it. V2 names
+the card run of the Primitive Models, Record, and V9 to V12 and D7 the
+release 1.2 run given in the README.
 
 ===============================  ===============================================
 Status                           Meaning
@@ -317,10 +323,12 @@ C10  No floorplan said where each unit sits or     Low       Floorplan document,
 V1   The bit order of the 4:1 DDR cells (Q0 and    Serious   None needed. The vendor's simulation models   clock and   side-by-side run of the vendor's   read, e1325d4
      D0 first in time) was an assumption shared              of IDDRX2F and ODDRX2F give the same order,   reset 3     models and the testbench models,
      by the RTL and the testbench models.                    so the RTL and the models keep it.                        outside the repository
-V2   The testbench models of IDDRX2F and ODDRX2F   Low       None. The latency stays far inside 3 µs, and  clock and   the same run                       open
-     pass a bit 5 and 6 bit periods sooner than              a layer lead 1.25 core cycles shorter stays   reset 3
-     the vendor's models, so the tests show a                inside its window. The models were not
-     latency at the pins about 12 ns short.                  changed.
+V2   The testbench models of IDDRX2F and ODDRX2F   Low       The testbench models of IDDRX2F, ODDRX2F and  clock and   side-by-side run of both models,   pass, 83c5415
+     pass a bit 5 and 6 bit periods sooner than              DELAYF follow the vendor's models register    reset 3     outside the repository (Primitive
+     the vendor's models, so the tests show a                for register. The latency at the pins is                  Models, Record); every card test
+     latency at the pins about 12 ns short.                  1,130.763 ns, and the layer frame's lead to               at the pins
+                                                             its release is checked with the vendor's
+                                                             cell latency (ARRIVAL_PHASE 70).
 V3   The DELAYG tap step (25 ps) has no data       Serious   None yet. The nominal step matches the        interface   none                               open
      sheet figure, and the antenna budget closes             vendor's DELAYF model, and the spread must    3.6.4
      only for 17 to 33 ps per tap.                           be measured on the board.
@@ -374,12 +382,38 @@ D6   Every turn takes a correction through the     Serious   A pending turn belo
      empty walked 27° off the slope in 200,000               at 20 dB the walk stays within 0.63° for
      updates at 40 dB, because noise made T                  200,000 updates but reaches 1.2° in
      nonzero in almost every update.                         1,000,000.
-V9   nextpnr-ecp5 writes no enable selection for   Moderate  None yet. Which line the product register     flow        none                               open
-     the MULT18X18D product register, and the                takes in the device is not known; if it is
-     tile database has none, while dsp_mult takes            CE0, those products load only with their
-     CE1, tied high; 15 to 37 multipliers per                operand enable.
-     seed sit in a block whose CE0 carries an
-     operand enable.
+V9   nextpnr-ecp5 writes no enable selection for   Moderate  Every CE line of every DSP block is high and  clock and   make pnr (DSP block check) on      pass, record, @REL@,
+     the MULT18X18D product register, and the                every RST line low: dsp_mult ties its own,    reset 6.5   every seed; report check on bad    seeds 1-4
+     tile database has none, while dsp_mult takes            flow/dsp_clocks.py ties the free lines of                 dumps in tests/cases; every card
+     CE1, tied high; 15 to 37 multipliers per                each block before routing, and the valid                  test at the pins
+     seed sit in a block whose CE0 carries an                strobe runs beside the block in fabric
+     operand enable.                                         registers. The product then loads every
+                                                             cycle whichever line the tile selects.
+V10  nextpnr-ecp5 leaves the modes of the edge     Moderate  None yet. The tool writes no setting for      hand-off    make cell-settings, which fails    fail, @REL@, seed 2
+     clock bridge (ECLKBRIDGECS) and of the seven            either, and what the cleared mode does in     9.2         on this design
+     global clock buffers (DCCA) cleared in the              the device is not known. If it stops the
+     bitstream, which no simulation shows.                   bridge, the core start fails with ALARM bit
+                                                             7.
+V11  The DELAYG of the layer and observation data  Serious   None yet. The receive margins assume the      interface   make cell-settings (tap count      open
+     in ECLK_CENTERED mode is written as 11 taps,            vendor's centred delay, and the difference    3.6.1       read)
+     nextpnr-ecp5's count for the mode, and the              from 11 taps is not known.
+     bitstream has no setting for the mode
+     itself.
+V12  The LVCMOS pads without a PULLMODE in the     Low       The hand-off asks the board for a pull-up on  hand-off    make cell-settings (pad settings   open
+     LPF take the tile's pull-down, so a floating            spi_cs_n that overcomes the pull-down; the    9.3         read)
+     spi_cs_n selects the card and it drives                 LPF keeps the pins and attributes of release
+     spi_miso.                                               1.0.
+D7   A calibration in service took K from the      Serious   A calibration keeps K of every subband whose  7.3.3,      loop_delay_calibration             pass, @REL@
+     corrections in force, so a subband at the               alarm is set, and of every subband of an      7.7.3       (calibration kept check, which
+     clamp, still needing more than 20°, lost its            antenna whose delay alarm is set, so the                  fails on the release 1.1 rule);
+     alarm at the next update (antenna 6 of                  need is still measured and the alarm stays.               model tests
+     loop_delay_calibration).
+D8   Each turn of a subband that is not updated    Serious   A turn applies T with bit 0 set and carries   7.7.4       loop study, long-empty bench with  pass, f65a6c3
+     left a mean error of a quarter unit of angle            the rest, which cancels the half unit left                subbands 0 and 15 and with 7 and
+     (0.09° per 1,000 turns) and 1.3 ppm of                  by the rotation, and x0 of a turn is                      8 empty, and the turn chains;
+     radius, so a subband empty at 20 dB reached             truncated. Subbands 0 and 15 walk 0.000° per              model tests; LMS engine unit test
+     1.2° in 1,000,000 updates and would reach               1,000 turns within 0.0009°; the middle
+     the clamp in about 3 h.                                 subbands keep up to 0.015°.
 ===  ============================================  ========  ============================================  ==========  =================================  ====================
 
 
