@@ -72,7 +72,8 @@ given in the README, in which every test of the delay term passed. D6 names
 the loop study's run, in which the longest empty subband missed its 1°, and
 D8 the loop study's run with the turn of D8, in which it met it. V2 names
 the card run of the Primitive Models, Record, and V9 to V12 and D7 the
-release 1.2 run given in the README.
+runs of make seeds, make tb and make cell-settings on ab82810, given in the
+README.
 
 ===============================  ===============================================
 Status                           Meaning
@@ -382,14 +383,14 @@ D6   Every turn takes a correction through the     Serious   A pending turn belo
      empty walked 27° off the slope in 200,000               at 20 dB the walk stays within 0.63° for
      updates at 40 dB, because noise made T                  200,000 updates but reaches 1.2° in
      nonzero in almost every update.                         1,000,000.
-V9   nextpnr-ecp5 writes no enable selection for   Moderate  Every CE line of every DSP block is high and  clock and   make pnr (DSP block check) on      pass, record, @REL@,
+V9   nextpnr-ecp5 writes no enable selection for   Moderate  Every CE line of every DSP block is high and  clock and   make pnr (DSP block check) on      pass, record, ab82810,
      the MULT18X18D product register, and the                every RST line low: dsp_mult ties its own,    reset 6.5   every seed; report check on bad    seeds 1-4
      tile database has none, while dsp_mult takes            flow/dsp_clocks.py ties the free lines of                 dumps in tests/cases; every card
      CE1, tied high; 15 to 37 multipliers per                each block before routing, and the valid                  test at the pins
      seed sit in a block whose CE0 carries an                strobe runs beside the block in fabric
      operand enable.                                         registers. The product then loads every
                                                              cycle whichever line the tile selects.
-V10  nextpnr-ecp5 leaves the modes of the edge     Moderate  None yet. The tool writes no setting for      hand-off    make cell-settings, which fails    fail, @REL@, seed 2
+V10  nextpnr-ecp5 leaves the modes of the edge     Moderate  None yet. The tool writes no setting for      hand-off    make cell-settings, which fails    fail, ab82810, seed 2
      clock bridge (ECLKBRIDGECS) and of the seven            either, and what the cleared mode does in     9.2         on this design
      global clock buffers (DCCA) cleared in the              the device is not known. If it stops the
      bitstream, which no simulation shows.                   bridge, the core start fails with ALARM bit
@@ -403,7 +404,7 @@ V12  The LVCMOS pads without a PULLMODE in the     Low       The hand-off asks t
      LPF take the tile's pull-down, so a floating            spi_cs_n that overcomes the pull-down; the    9.3         read)
      spi_cs_n selects the card and it drives                 LPF keeps the pins and attributes of release
      spi_miso.                                               1.0.
-D7   A calibration in service took K from the      Serious   A calibration keeps K of every subband whose  7.3.3,      loop_delay_calibration             pass, @REL@
+D7   A calibration in service took K from the      Serious   A calibration keeps K of every subband whose  7.3.3,      loop_delay_calibration             pass, ab82810
      corrections in force, so a subband at the               alarm is set, and of every subband of an      7.7.3       (calibration kept check, which
      clamp, still needing more than 20°, lost its            antenna whose delay alarm is set, so the                  fails on the release 1.1 rule);
      alarm at the next update (antenna 6 of                  need is still measured and the alarm stays.               model tests

@@ -132,6 +132,36 @@ the four-state run shows no unknown output or register read after reset.
 
 What is open is listed below.
 
+## Since release 1.1
+
+Commit ab82810 holds the multipliers with every CE line high and every RST
+line low, the primitive models that follow the vendor's, the calibration that
+keeps K over a set alarm and the turn without a mean error. Runs on it (not a
+release run): `make lint model-test` 210 model tests passed; `make tb` 50 of
+50 tests passed, loop_delay_calibration, loop_delay_alarm and loop_fold_batch
+among them, no known failure; `make unit-util` correlator and LMS 9,328 LUTs,
+5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13), fold 1,022 LUTs, 1 DP16KD, 4
+MULT18X18D (limits 1,243, 1, 4); `make seeds` every clock and hold, crossing
+bound and DSP block check met on seeds 1 to 4 (100 of 100 multipliers with
+CE0 to CE3 on VCC and RST0 to RST3 on GND), core 140.73, 142.07, 134.54,
+141.74 MHz, lrx 146.63, 153.70, 139.06, 141.90 MHz, orx 127.05, 124.24,
+131.41, 131.82 MHz, dsp 95.85, 91.46, 102.28, 96.52 MHz. The latency at the
+pins with the vendor's DDR cell latency is 1,130.763 ns (Primitive Models,
+Record).
+
+Open on ab82810: dsp on seed 2 (91.46 MHz) misses the 5 % aim of 94.5 MHz,
+on the path from the engine's antenna register through the engine's busy
+flag into the correlation start and the history read address (8.5 ns of
+routing of 10.9 ns); `make cell-settings` fails because nextpnr-ecp5 leaves
+the modes of ECLKBRIDGECS and the DCCA buffers cleared (review finding V10);
+the DELAYG in ECLK_CENTERED mode is written as 11 taps (V11); the LVCMOS pads
+take the tile's pull-down (V12); the middle subbands still walk up to 0.015°
+per 1,000 turns (Loop Study, Record, section 7); loop_delay_limit settles
+within 1.7°, the limit drawn from five noise seeds, above the loop study's
+1°; loop_fold_batch forces the fold request on an internal net. Release 1.2
+(`make release` from a clean checkout, coverage, netlist, four-state and
+full-size runs, a second bitstream) has not been run.
+
 ## Model
 
 The bit-exact model in model/ computes the effective weights, the weighted
