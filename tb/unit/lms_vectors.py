@@ -355,13 +355,15 @@ class Vectors:
     def random_bits(self, bits):
         return self.random.getrandbits(bits - 1) | (1 << (bits - 1)) if bits > 0 else 0
 
-    def calibration_plan(self, correction):
+    def calibration_plan(self, correction, kept=False):
         """Sums of one subband over the eight calibration captures, as a
         function of the capture index. Most subbands keep a magnitude class
-        for C and Q; some aim at the ends of the K exponent range."""
+        for C and Q; some aim at the ends of the K exponent range. A subband
+        whose K the calibration keeps (its alarm or its antenna's delay alarm
+        set) is never aimed, since its sums form no K."""
         rng = self.random
         captures = adaptation.CALIBRATION_CAPTURES
-        if rng.random() < 0.25:
+        if rng.random() < 0.25 and not kept:
             target = rng.choice((-33, -32, -31, 30, 31, 32))
             while True:
                 c_total = 2 ** (rng.uniform(0, 8) if target > 0 else rng.uniform(36, 41.6))
@@ -635,12 +637,17 @@ def write_vectors(folder, seed, random_updates, delay_updates):
 
     # ------------------------------------------------------------ full ranges
     emit("# calibration from random sums over the whole range")
+    # From a card reset, so that no alarm set by the cases above keeps a K
+    # that this calibration aims at the ends of the exponent range.
+    vectors.card_reset()
     vectors.calibrate()
     plans = {}
     while vectors.state.calibrating:
         head = vectors.state.calibration_queue[0]
         if head not in plans:
-            plans[head] = [vectors.calibration_plan(tuple(vectors.state.correction[head, s]))
+            plans[head] = [vectors.calibration_plan(tuple(vectors.state.correction[head, s]),
+                                                    bool(vectors.state.alarm[head, s] or
+                                                         vectors.state.delay_alarm[head]))
                            for s in range(SUBBANDS)]
         index = vectors.state.calibration_sums[3] if vectors.state.calibration_sums is not None else 0
         c, q = zip(*(plan(index) for plan in plans[head]))
