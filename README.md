@@ -160,7 +160,9 @@ per 1,000 turns (Loop Study, Record, section 7); loop_delay_limit settles
 within 1.7°, the limit drawn from five noise seeds, above the loop study's
 1°; loop_fold_batch forces the fold request on an internal net. Release 1.2
 (`make release` from a clean checkout, coverage, netlist, four-state and
-full-size runs, a second bitstream) has not been run.
+full-size runs, a second bitstream) has not been run. The LMS engine's unit
+vectors start their full-range calibration from a card reset since 2b307a1,
+because a kept K left the ends of the exponent range unreached.
 
 ## Model
 
@@ -216,13 +218,13 @@ the following limits.
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
 | The worst core paths are in the antenna framer: on seed 2 marker_mute crosses the device into the header CRC term (6.97 ns, 143.55 MHz), on seed 4 core reaches 133.58 MHz | the inputs of marker_mute sit beside the symbol timer and all its loads at the outputs, and a copy register would move the mute decision by a cycle; the weighting saturation and the fold's copy lookup, worst on c0e5455 (seed 4 at 124.88 MHz), are registered since a4c9520 | met with the 5 % aim on all four release seeds; listed (Place and Route of the Card, Record, sections 19 and 20) |
-| No card test lets a fold start meet a correction batch write | with corr_busy taken out of the fold start, loop_step and six other loop tests still pass, so the batch gating of the fold and the assertion in weight_fold that guards the copy lookup are checked by reasoning and by a bench of the fold alone outside the repository | listed (Place and Route of the Card, Record, section 19) |
-| A subband left empty for minutes at 20 dB walks off the slope: 1.217° from its need after 1,000,000 updates of its antenna (256 s), against the 1° of the loop study | every turn is a CORDIC round trip that leaves a few units of angle; TURN_MIN 128 and DELAY_MU 5 cut the turns to 5,204 in that run, and no turn was applied at 40 dB (Loop Study, Record) | a failed loop-study item, listed; release 1.0 held such a subband still but off the slope |
-| A calibration in service while corrections sit at the clamp clears their subband alarms, although the chain still needs more than 20° (loop_delay_calibration, antenna 6) | K is formed with the corrections in force, so the need is measured from the clamped value; release 1.0 does the same | listed in the Card Testbench and Test Plan, section 9 |
+| A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
+| A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
+| A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 |
 | After a calibration of a chain whose slope is at the limit, the next delay alarm is decided by noise, and a calibration before the loop has settled re-bases delta | DELAY_LIMIT equals the slope of corrections spanning 20°, and K takes the slope in force | listed in the Card Testbench and Test Plan, section 9 |
-| The short-frame delay tests run at DELAY_MU 2 and 3, and only the full-size run at the service value 5; loop_delay_limit settles within 0.88° against its 1° limit | short runs need a fast delta; one short capture moves the needed correction by up to 0.8° | a different seed could fail without a fault; listed in the Card Testbench and Test Plan, section 9 |
-| ALARM_MASK bit 8 and irq_n are not driven by a delay alarm in any test; ALARM is judged on bit 8 only in the delay tests | the model follows only bit 8 of ALARM | listed in the Card Testbench and Test Plan, section 9 |
-| The assertions of the fold's two-cycle copy lookup (the address a cycle ahead, no fold start while a copy is chosen) have no failing case in tests/cases | they were seen to fail in a mutated copy of the tree and in a bench of the fold alone, outside the repository | listed (Place and Route of the Card, Record, section 19) |
+| The short-frame delay tests run at DELAY_MU 2 and 3, and only the full-size run at the service value 5; loop_delay_limit settles within a limit of 1.7°, drawn from five noise seeds (worst 1.309°), above the loop study's 1° | short runs need a fast delta; one short capture moves the needed correction by up to 0.8° | the limit still fails F12; listed in the Card Testbench and Test Plan, section 9 |
+| The interrupt check judges ALARM bit 8 only, in loop_delay_alarm and the other delay tests | the model follows only bit 8 of ALARM | listed in the Card Testbench and Test Plan, section 9 |
+| The assertions of the fold's two-cycle copy lookup fail only with the fold request forced (loop_fold_batch, X1) | see the fold start row above | listed |
 | 0.6 ns left for PLL duty-cycle and phase error, jitter and the ECLKSYNCB capture window at the core start | assumed; the data sheet's sysCLOCK PLL Timing table and the sysCLOCK PLL/DCS/DCC technical note were searched for and could not be read | to confirm before release; an excess costs retries and ALARM bit 7, never a wrong core phase (Clock and Reset Plan, section 5.4) |
 | No correction is updated during a calibration, about 16 ms with full frames, so a chain drift in that time is followed only after it | a capture of the antenna being calibrated is taken for K, and the others leave the engine idle (specification 7.3.3) | as specified |
 | Resets inside the correction transfer are placed by force on the reset request of reg_bus, not over SPI (loop_transfer_resets) | an SPI frame cannot be timed to a 250 ns transfer | listed in the Card Testbench and Test Plan, section 9 |
@@ -231,8 +233,10 @@ the following limits.
 | The reference history takes 64 DP16KD, not the requirements' 80 | 5 slots of 800 32-bit samples per antenna fit 8 DP16KD each; nothing is padded | as built |
 | Antenna forwarded clock delayed by DELAYG with 40 taps | the nominal step of 25 ps is that of the vendor's DELAYF simulation model; no data sheet figure for the step or its spread was found | budget closes with 0.120 ns per side for a step of 17 to 33 ps (FPGA Interface Specification, section 3.6.4); to confirm on the board, and outside it the clock needs a 90° edge clock and a fifth PLL_UR output |
 | Bit order of the 4:1 DDR cells (Q0 and D0 first in time) taken from the vendor's simulation models of IDDRX2F and ODDRX2F | the primitive descriptions of the High-Speed I/O Interface technical note and the FPGA Libraries Reference Guide were not among the material that could be read | the RTL and the testbench models match the vendor's models, unchanged (Clock and Reset Plan, section 3) |
-| The testbench models of IDDRX2F and ODDRX2F have less latency than the vendor's models: the antenna lanes 12 ns, the layer lanes 10 ns and the observation lanes 13.9 ns | seen in a side-by-side run of both models outside the repository on e1325d4, since the vendor's files are not part of the project | the latency at the pins in silicon is about 1,131 ns, not 1,118.763 ns (limit 3 µs), and a layer frame's lead is 1.25 core cycles shorter; the testbench models were not changed (Clock and Reset Plan, section 3) |
+| No vendor model of ECLKSYNCB, CLKDIVF or DP16KD was found, and the vendor's MULT18X18D has no clock enables | the testbench models of those cells stay as written from the cells' parameters; a CLKDIVF that starts one edge-clock period later would give 1,134.763 ns at the pins | IDDRX2F, ODDRX2F, DELAYF and EHXPLLL follow the vendor's models (Primitive Models, Record); the others listed |
 | MULT18X18D and DP16KD behaviour in simulation | the testbench models follow the cells' parameters; no vendor simulation model is installed, and yosys has a black box only, so the netlist runs use the same testbench models | to confirm against the vendor's cell description |
+| DELAYG of the layer and observation data in ECLK_CENTERED mode is written as 11 taps, and the LVCMOS pads take the tile's pull-down, so a floating spi_cs_n selects the card | nextpnr-ecp5's count for the mode and the tile's cleared PULLMODE (review findings V11 and V12) | the receive margins assume the vendor's centred delay; the board needs a pull-up on spi_cs_n (Hand-off, section 9) |
+| dsp misses the 5 % aim on seed 2 of ab82810 (91.46 MHz against 94.5 MHz; every seed meets 90 MHz) | the engine's antenna register reaches the correlation start and the history read address through the engine's busy flag, 10.9 ns with 8.5 ns of routing | open; seeds 1, 3 and 4 reach 95.85 to 102.28 MHz |
 | Netlist simulated with zero delay | the routed netlist of nextpnr is not simulated | placed delays judged by the timing report only |
 | SPI board delays in the testbench (2 ns each way, 10 ns master setup) | assumed figures, marked as such in the Card Testbench and Test Plan | to confirm with the board; with them the MISO budget closes at 6.25 MHz with 1.3 ns (next row) |
 | MISO budget at 6.25 MHz closes with 1.3 ns on the assumed board and master figures and nextpnr-ecp5's cell figures: MISO changes up to 64.7 ns after SCK falls, 66 ns allowed (073e4ee, seeds 1 to 4) | MISO, its tri-state control and the first SCK and MOSI synchronizer stages sit in the pins' I/O cells; the LVCMOS33 buffer and I/O register delays are nextpnr-ecp5's speed grade 8 figures, not the data sheet's, and the ctrl clock skew between the SCK and MISO I/O cells is not reported by nextpnr and not counted (FPGA Interface Specification, section 4.3) | to check against the data sheet before release; an excess takes the margin ns for ns. The testbench models no routing or buffer delay |
@@ -249,7 +253,7 @@ the following limits.
 | Crossing paths timed with fixed cell allowances, not nextpnr's cell delays; the LUT RAM write-to-output allowance (2 ns) is assumed | nextpnr gives its scripts no cell delays (Clock and Reset Plan, section 6.2) | every crossing checked per seed by `make pnr`; allowances to compare with the datasheet |
 | Phase check sample path bounded at 1.5 ns, which leaves 0.5 ns for the difference of the core and phase clock insertion delays | nextpnr reports no clock insertion delay | to confirm before release |
 | nextpnr times every MULT18X18D register against CLK0, but shares and renumbers the clocks of a DSP block, so a dsp multiplier beside core ones was timed against core_clk (seed 4 of d6f1911: the LMS engine multiplier's paths, 6.05 and 6.42 ns, reported as dsp to core and core to dsp; 1 to 4 such blocks on every seed of a45b66f) | nextpnr's placer allows up to four nets per group of lines in a block, and its timing model takes CLK0 | closed on aeb9755 (`make seeds`): before routing flow/dsp_clocks.py moves the multipliers of one clock out of every block that holds two, and `make pnr` fails a seed whose routed DSP blocks hold two clocks or a register off CLK0; every seed met with every multiplier register on CLK0 (Clock and Reset Plan, section 6.5; Place and Route of the Card, Record, section 17). The moves come after the placer's refinement, and no routed netlist was simulated |
-| The bitstream sets no enable for the MULT18X18D product register: nextpnr-ecp5 0.11.1 writes REG_OUTPUT_CLK but no REG_OUTPUT_CE (and REG_OUTPUT_RST for sites 0 and 4 only), while dsp_mult selects CE1, tied high, for that register; on aeb9755 34, 37, 28 and 15 of the 100 multipliers of seeds 1 to 4 sit in a block whose CE0 carries a weighting valid strobe | the tool's bitstream writer has no such setting, and which line the tile's default selects was not checked | to confirm against the device; if the default is CE0, those products load only with their operand enable, unlike the testbench model and the netlist runs |
+| nextpnr-ecp5 leaves the modes of ECLKBRIDGECS and of the seven DCCA buffers cleared, and `make cell-settings` fails on seed 2 of ab82810 | the tool writes no setting for either; what the cleared mode does in the device is not known (review finding V10) | listed; the MULT18X18D product register no longer depends on an enable setting: every CE line is high and every RST low on all seeds of ab82810 (review finding V9) |
 | Some crossing rows name paths by the generated net names of yosys (the acknowledge tags of the register crossings, the written flags of the correction mirror) | those registers lost their own names in synthesis | a changed netlist leaves such paths unnamed, and the check then fails until the table is updated |
 | Core-start launches in silicon beyond the 1 ns of the Clock and Reset Plan, section 5.2 | the launch nets are equal only in nextpnr's delay model | the retries of section 5.1 cover errors up to about 2 ns in total (core_start_skew); beyond that the PLL alarm is raised and the core held (core_phase_alarm) |
 | The card testbench does not compile in Icarus | classes with queues, unpacked structs, `inside`, `ref` arguments and string `getc` are rejected by Icarus 13, so none of the 48 tests runs four-state; a smaller bench covers reset, core start, links, traffic and 45 register reads on one short scenario (Card Testbench and Test Plan, section 6.7) | listed |
