@@ -1959,7 +1959,7 @@ changed their value. The test was on the known-failure list, and the two
 model tests of that rule in test_calibration_alarm.py were marked as strict
 expected failures, until the calibration kept K over a set alarm
 (Specification, section 7.3.3). Both marks were removed with that change;
-the run that passes it is given in section 6.11.
+``make tb`` on ab82810 passed it with 49 other tests, 50 of 50.
 
 The interrupt check also ran in the 10 other loop tests with the delay term,
 with the mask clear, and found no wrong sample. In ALARM, bit 8 read 1 after
