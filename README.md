@@ -221,6 +221,7 @@ the following limits.
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
 | A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 |
+| The LMS engine's unit test has no calibration that keeps K over a set alarm | its full-range calibration starts from a card reset, so that the ends of the K exponent range are reached | the rule is checked by the model tests and by loop_delay_calibration at the pins; listed |
 | After a calibration of a chain whose slope is at the limit, the next delay alarm is decided by noise, and a calibration before the loop has settled re-bases delta | DELAY_LIMIT equals the slope of corrections spanning 20°, and K takes the slope in force | listed in the Card Testbench and Test Plan, section 9 |
 | The short-frame delay tests run at DELAY_MU 2 and 3, and only the full-size run at the service value 5; loop_delay_limit settles within a limit of 1.7°, drawn from five noise seeds (worst 1.309°), above the loop study's 1° | short runs need a fast delta; one short capture moves the needed correction by up to 0.8° | the limit still fails F12; listed in the Card Testbench and Test Plan, section 9 |
 | The interrupt check judges ALARM bit 8 only, in loop_delay_alarm and the other delay tests | the model follows only bit 8 of ALARM | listed in the Card Testbench and Test Plan, section 9 |
