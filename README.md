@@ -162,7 +162,9 @@ within 1.7°, the limit drawn from five noise seeds, above the loop study's
 (`make release` from a clean checkout, coverage, netlist, four-state and
 full-size runs, a second bitstream) has not been run. The LMS engine's unit
 vectors start their full-range calibration from a card reset since 2b307a1,
-because a kept K left the ends of the exponent range unreached.
+because a kept K left the ends of the exponent range unreached. CI (`.ci/run` from a clean clone, empty HOME) passed on
+2b307a1 in 21 min 23 s, above the twenty-minute aim, with 12 planted faults
+caught (the directed X1 among them) and 50 of 50 testbench tests.
 
 ## Model
 
