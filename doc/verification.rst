@@ -2013,18 +2013,18 @@ release run (README).
 ===  ============================  ====  ================  ====================  ==========
 ID   Where                         Line  Operator          Check                 Result
 ===  ============================  ====  ================  ====================  ==========
-F1   antenna_tx, layer-up count    67    swap_plus_minus   smoke                 equivalent
+F1   antenna_tx, layer-up count    68    swap_plus_minus   smoke                 equivalent
 F2   LPF, spi_sck ball             133   lpf_site          pins                  caught
-F3   weight_unit, saturation       206   invert_condition  smoke                 caught
-F4   antenna_tx, CRC enable        247   swap_plus_minus   sync_reload           caught
+F3   weight_unit, saturation       204   invert_condition  smoke                 caught
+F4   antenna_tx, CRC enable        248   swap_plus_minus   sync_reload           caught
 F5   weight_fold, fold reset       117   invert_condition  smoke                 caught
-F6   correlator, run start         82    invert_condition  loop_step             caught
-F7   lms_subband, rotation load    561   invert_condition  loop_step             caught
+F6   correlator, run start         88    invert_condition  loop_step             caught
+F7   lms_subband, rotation load    560   invert_condition  loop_step             caught
 F8   obs_capture, capture close    82    invert_condition  loop_step             caught
 F9   corr_link, request release    92    invert_condition  loop_transfer_resets  caught
 F10  adapt_path, correlate start   207   invert_condition  loop_step             caught
 F11  corr_link, dsp reset          130   invert_condition  loop_step             caught
-F12  lms_subband, turned result    638   invert_condition  loop_delay_limit      caught
+F12  lms_subband, turned result    637   invert_condition  loop_delay_limit      caught
 ===  ============================  ====  ================  ====================  ==========
 
 F1 counts the layer-up cycles down instead of up, so the count reaches its
@@ -2076,10 +2076,23 @@ ID   Where                         Line  Change            Check                
 ===  ============================  ====  ================  ====================  ==========
 X1   weight_fold, fold start       90    corr_busy taken   loop_fold_batch       caught
                                          out of the gate
+X2   adapt_path, correlator        284   lookup tied low   correlator_lookup     caught
+     lookup
 ===  ============================  ====  ================  ====================  ==========
 
 With X1 a fold can start in the middle of a correction batch, so it latches
 part of the batch and the copy bits of the writes whose lookup it meets.
+
+X2 guards the correlator's first history address. That address is set in
+the cycle of the slot lookup whether or not the lookup starts a correlation,
+so that the engine's busy decision does not reach the history RAMs' address
+registers in the weighting units. The correlator checks that a start comes
+only with a lookup and that no lookup comes during a correlation. With the
+lookup tied low the first read of every correlation is from the last
+address of the previous one. The check correlator_lookup runs loop_step and
+is caught only when the log names the check; with X2 planted on the commit
+that made the change, ``flow/plant_faults.py run --only X2`` stopped the run
+at ``correlator: start without lookup``.
 ``--only ID`` runs the named faults of either table alone.
 
 8 Known Failures

@@ -113,6 +113,11 @@ CHECKS = {
     "loop_transfer_resets": (["tb/run_tests.sh", "{work}/build/tb", "loop_transfer_resets"],
                              r"^FAIL loop_transfer_resets"),
     "loop_delay_limit": (["tb/run_tests.sh", "{work}/build/tb", "loop_delay_limit"], r"^FAIL loop_delay_limit"),
+    # loop_step with its log shown, caught only where the correlator's own
+    # check on the history lookup names the fault
+    "correlator_lookup": (["sh", "-c", "tb/run_tests.sh {work}/build/tb loop_step; status=$?; "
+                           "cat {work}/build/tb/logs/loop_step.log; exit $status"],
+                          r"correlator: start without lookup"),
     "loop_fold_batch": (["tb/run_tests.sh", "{work}/build/tb", "loop_fold_batch"], r"^FAIL loop_fold_batch"),
     "unit_fft": (["tb/unit/run_fft.sh", "{work}/build/unit"], r"^FAIL"),
     "unit_lms": (["tb/unit/run_lms.sh", "{work}/build/unit"], r"^FAIL"),

@@ -281,6 +281,7 @@ module adapt_path
     .bin_index      (fft_out_bin),
     .bin_i          (fft_out_i),
     .bin_q          (fft_out_q),
+    .lookup         (lookup),
     .start          (correlate),
     .antenna        (a_antenna),
     .slot           (match_slot),

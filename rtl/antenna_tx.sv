@@ -10,6 +10,7 @@ module antenna_tx
   input  logic        frame_rst,
   input  logic        core_rst,
   input  logic [11:0] timer_phase,
+  input  logic [11:0] timer_phase_next,   // the phase after timer_phase, registered
   input  logic        timer_loaded,
   input  logic        sync_seen,          // pulse, a sync_in pulse was checked
   input  logic [11:0] release_offset,
@@ -109,7 +110,7 @@ module antenna_tx
   logic        start;
   logic [11:0] busy_count;
 
-  assign phase_plus_one = timer_phase == LAST_PHASE ? '0 : timer_phase + 12'd1;
+  assign phase_plus_one = timer_phase_next;
 
   always_ff @(posedge core_clk or posedge frame_rst) begin
     if (frame_rst) begin

@@ -125,6 +125,7 @@ module card_top
   logic        lrx_crc_error_pulse;
 
   logic [11:0] timer_phase;
+  logic [11:0] timer_phase_next;
   logic        timer_loaded;
   logic        sync_seen;
   logic        sync_error_pulse;
@@ -184,6 +185,7 @@ module card_top
     .frame_rst        (frame_rst),
     .sync_in          (sync_in_reg),
     .timer_phase      (timer_phase),
+    .timer_phase_next (timer_phase_next),
     .timer_loaded     (timer_loaded),
     .sync_seen        (sync_seen),
     .sync_error_pulse (sync_error_pulse),
@@ -287,6 +289,7 @@ module card_top
     .frame_rst      (frame_rst),
     .core_rst       (core_rst),
     .timer_phase    (timer_phase),
+    .timer_phase_next (timer_phase_next),
     .timer_loaded   (timer_loaded),
     .sync_seen      (sync_seen),
     .release_offset (release_offset),

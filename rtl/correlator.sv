@@ -15,7 +15,9 @@ module correlator
   input  logic signed [17:0]            bin_i,
   input  logic signed [17:0]            bin_q,
 
-  // run
+  // run; lookup is the one cycle in which start may come, given whether
+  // or not it comes, so that the history address does not wait for start
+  input  logic                          lookup,
   input  logic                          start,
   input  logic [2:0]                    antenna,
   input  logic [2:0]                    slot,
@@ -67,6 +69,10 @@ module correlator
 
   // Subcarrier k is read k + 1 cycles after start. The history address is
   // given a cycle ahead, so that it is registered beside each antenna's RAMs.
+  // The first address follows lookup rather than start: a lookup comes only
+  // while no run is in progress, so a lookup that does not start a run reads
+  // a history word that nothing takes. This keeps the engine's busy decision
+  // out of the history address (checks below).
   logic                 running;
   logic [2:0]           ref_slot;
   logic [9:0]           subcarrier;
@@ -99,8 +105,8 @@ module correlator
     end
   end
 
-  assign ref_slot_ahead       = start ? slot : ref_slot;
-  assign ref_subcarrier_ahead = start ? '0 : subcarrier + 10'd1;
+  assign ref_slot_ahead       = lookup ? slot : ref_slot;
+  assign ref_subcarrier_ahead = lookup ? '0 : subcarrier + 10'd1;
 
   always_ff @(posedge clk) begin
     bin_read <= bin_ram[bin];
@@ -254,6 +260,18 @@ module correlator
   assign sum_c_q = sum_word[120:80];
   assign sum_q   = sum_word[79:38];
   assign sum_p   = sum_word[37:0];
+
+  // ---------------------------------------------------------------- checks
+  // The first history address is set on lookup: start comes only with it,
+  // and neither comes while a run is in progress.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (start && !lookup)
+      $error("correlator: start without lookup");
+    if (lookup && running)
+      $error("correlator: lookup during a run");
+  end
+`endif
 
 endmodule
 

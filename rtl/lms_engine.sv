@@ -383,11 +383,17 @@ module lms_engine
   // subband while the antenna's delay alarm is set. K formed with a
   // correction held at the clamp would read the need as in range and clear
   // the alarm while the chain still needs more.
+  // The alarm of the slot's subband is registered: run_antenna and subband
+  // hold for a whole slot and the alarms through a finish run, so the lag of
+  // one cycle reaches only phase 0 of a slot, and a finish run takes loaded
+  // at its result phase only (check below).
   logic [SUBBANDS-1:0] antenna_alarm;
+  logic                alarm_held;
   logic                reference_held;
 
   assign antenna_alarm  = corr_alarm[run_antenna];
-  assign reference_held = run_kind == RUN_FINISH && (antenna_alarm[subband] || delay_alarm[run_antenna]);
+  always_ff @(posedge clk) alarm_held <= antenna_alarm[subband] || delay_alarm[run_antenna];
+  assign reference_held = run_kind == RUN_FINISH && alarm_held;
 
   lms_subband arithmetic (
     .clk            (clk),
@@ -525,6 +531,9 @@ module lms_engine
       $error("lms_engine: start while busy");
     if (reload_valid && running)
       $error("lms_engine: reload during a run");
+    if (running && run_kind == RUN_FINISH && phase != '0 &&
+        alarm_held != (antenna_alarm[subband] || delay_alarm[run_antenna]))
+      $error("lms_engine: held alarm of subband %0d behind its slot", subband);
   end
 `endif
 

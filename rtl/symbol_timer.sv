@@ -10,6 +10,7 @@ module symbol_timer
   input  logic        frame_rst,
   input  logic        sync_in,            // registered at the pin by the core clock
   output logic [11:0] timer_phase,
+  output logic [11:0] timer_phase_next,   // the phase after timer_phase, registered
   output logic        timer_loaded,
   output logic        sync_seen,
   output logic        sync_error_pulse,
@@ -21,6 +22,15 @@ module symbol_timer
   // The timer runs from the frame reset on, so that the antenna link stays
   // framed (and muted) until the first sync_in pulse loads it. A pulse is on
   // phase when it arrives in the cycle with the last phase.
+  // timer_phase_next counts beside timer_phase, one phase ahead, so that the
+  // framer's phase match compares two registers (check below).
+  always_ff @(posedge core_clk or posedge frame_rst) begin
+    if (frame_rst)                          timer_phase_next <= 12'd1 % 12'(SYMBOL_CYCLES);
+    else if (sync_in)                       timer_phase_next <= 12'd1 % 12'(SYMBOL_CYCLES);
+    else if (timer_phase_next == LAST_PHASE) timer_phase_next <= '0;
+    else                                    timer_phase_next <= timer_phase_next + 12'd1;
+  end
+
   always_ff @(posedge core_clk or posedge frame_rst) begin
     if (frame_rst) begin
       timer_phase      <= '0;
@@ -46,5 +56,12 @@ module symbol_timer
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge core_clk) begin
+    if (timer_phase_next != (timer_phase == LAST_PHASE ? '0 : timer_phase + 12'd1))
+      $error("symbol_timer: timer_phase_next %0d with timer_phase %0d", timer_phase_next, timer_phase);
+  end
+`endif
 
 endmodule
