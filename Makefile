@@ -297,7 +297,7 @@ $(BUILD)/ooc/%/summary.txt: $(BUILD)/stamp/rtl.sha
 # ---------------------------------------------------------------- planted faults
 faults:
 	$(PYTHON) flow/plant_faults.py run --table tests/cases/faults.tsv --directed tests/cases/directed_faults.tsv \
-	  --work $(BUILD)/faults --jobs 6
+	  --work $(BUILD)/faults --jobs 7
 
 # ---------------------------------------------------------------- studies and release
 STUDY_JOBS ?= 6

@@ -2001,6 +2001,48 @@ F12, with the settle limit of 1.7°         correction transfer 0 at 2287972000 
                                            530) (and 1662 more)
 =========================================  ===========================================================
 
+6.11 Registered timing paths
+----------------------------
+
+Three paths of the full device were shortened without moving any decision by
+a cycle. Each carries a check in the RTL that stops the simulation when the
+register and the value it stands for differ.
+
+* The correlator sets its first history address in the cycle of the slot
+  lookup, whether or not the lookup starts a correlation, so that the
+  engine's busy decision no longer reaches the history RAMs. The correlator
+  checks that a start comes only with a lookup and no lookup during a
+  correlation.
+* The symbol timer counts timer_phase_next one phase ahead of timer_phase,
+  and the antenna framer's phase match compares it with the load phase. The
+  timer checks in every cycle that it is the phase after timer_phase.
+* The LMS engine registers the alarm that holds K of the slot's subband in
+  a finish run. run_antenna and the subband hold for a whole slot, and the
+  alarms do not change during a finish run, so the register lags only in
+  phase 0 of a slot, while a finish run takes it at its result phase. The
+  engine checks the register against the alarms in every other phase of a
+  finish run.
+
+``make unit`` passed 8 of 8 and ``make tb`` 50 of 50 on aceb2a1. Each check
+was seen to fail once on a bad input in a copy of the tree, as listed below.
+
+=========================================  ===========================================================
+Bad input                                  First failure
+=========================================  ===========================================================
+X2, the correlator's lookup tied low       ``correlator: start without lookup`` in loop_step, which
+                                           stopped the simulation (section 7)
+timer_phase_next loaded with 2 instead of  ``symbol_timer: timer_phase_next 2 with timer_phase 0`` in
+1 on a sync_in pulse                       smoke at 4,028 ns, which stopped the simulation
+the held alarm without the antenna's       ``lms_engine: held alarm of subband 0 behind its slot`` in
+delay alarm                                loop_delay_calibration, which stopped the simulation
+=========================================  ===========================================================
+
+A held alarm read from the next subband's alarm (``antenna_alarm[subband +
+1]``) passed loop_delay_calibration. In that test every subband of antenna
+6 is held by the antenna's delay alarm, so the subband index of the held
+alarm is not exercised by any card test, and the LMS engine's unit vectors
+have no calibration that keeps K (section 9).
+
 7 Planted Faults
 ================
 
@@ -2213,14 +2255,16 @@ The following are not covered by any run.
 * Two error paths are not driven (section 10.3): a far access that ends
   before its request in reg_bus, and a payload word out of sequence during
   the sent snapshot in stats_core.
-* A calibration in service while corrections sit at the clamp clears their
-  subband alarms (antenna 6 of loop_delay_calibration), although the chain
-  still needs more than 20° from the state before, because K is formed with
-  the clamped corrections in force. The delay alarm right after calibrating
-  a chain whose slope is at DELAY_LIMIT is decided by noise, and a
-  calibration before the loop has settled takes the slope in force into K,
-  so delta then measures from there. The tests judge these outcomes only
-  against the model.
+* A calibration keeps K of a subband in alarm and of every subband of an
+  antenna in delay alarm (Specification, section 7.3.3). The only card test
+  of that rule, loop_delay_calibration, holds every subband of antenna 6 by
+  its delay alarm, so no card test holds K by a subband alarm alone, and a
+  held alarm read from the wrong subband passed it (section 6.11). The LMS
+  engine's unit vectors have no calibration that keeps K. The delay alarm
+  right after calibrating a chain whose slope is at DELAY_LIMIT is decided
+  by noise, and a calibration before the loop has settled takes the slope
+  in force into K, so delta then measures from there. The tests judge these
+  outcomes only against the model.
 
 10 Line Coverage
 ================
