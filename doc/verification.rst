@@ -2061,12 +2061,12 @@ F3   weight_unit, saturation       204   invert_condition  smoke                
 F4   antenna_tx, CRC enable        248   swap_plus_minus   sync_reload           caught
 F5   weight_fold, fold reset       117   invert_condition  smoke                 caught
 F6   correlator, run start         88    invert_condition  loop_step             caught
-F7   lms_subband, rotation load    560   invert_condition  loop_step             caught
+F7   lms_subband, rotation load    561   invert_condition  loop_step             caught
 F8   obs_capture, capture close    82    invert_condition  loop_step             caught
 F9   corr_link, request release    92    invert_condition  loop_transfer_resets  caught
 F10  adapt_path, correlate start   207   invert_condition  loop_step             caught
 F11  corr_link, dsp reset          130   invert_condition  loop_step             caught
-F12  lms_subband, turned result    637   invert_condition  loop_delay_limit      caught
+F12  lms_subband, turned result    638   invert_condition  loop_delay_limit      caught
 ===  ============================  ====  ================  ====================  ==========
 
 F1 counts the layer-up cycles down instead of up, so the count reaches its

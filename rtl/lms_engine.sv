@@ -383,17 +383,13 @@ module lms_engine
   // subband while the antenna's delay alarm is set. K formed with a
   // correction held at the clamp would read the need as in range and clear
   // the alarm while the chain still needs more.
-  // The alarm of the slot's subband is registered: run_antenna and subband
-  // hold for a whole slot and the alarms through a finish run, so the lag of
-  // one cycle reaches only phase 0 of a slot, and a finish run takes loaded
-  // at its result phase only (check below).
+  // The hold goes to the finish run's result select only. It is 0 in every
+  // other run, so the update arithmetic's skip decision does not wait on it.
   logic [SUBBANDS-1:0] antenna_alarm;
-  logic                alarm_held;
   logic                reference_held;
 
   assign antenna_alarm  = corr_alarm[run_antenna];
-  always_ff @(posedge clk) alarm_held <= antenna_alarm[subband] || delay_alarm[run_antenna];
-  assign reference_held = run_kind == RUN_FINISH && alarm_held;
+  assign reference_held = run_kind == RUN_FINISH && (antenna_alarm[subband] || delay_alarm[run_antenna]);
 
   lms_subband arithmetic (
     .clk            (clk),
@@ -407,7 +403,8 @@ module lms_engine
     .c_i            (total_c_i),
     .c_q            (total_c_q),
     .q              (total_q),
-    .loaded         (loaded_before && power_loaded && !reference_held),
+    .loaded         (loaded_before && power_loaded),
+    .held           (reference_held),
     .theta          (theta),
     .reference      (reference),
     .turn           (turn_applied),
@@ -531,9 +528,6 @@ module lms_engine
       $error("lms_engine: start while busy");
     if (reload_valid && running)
       $error("lms_engine: reload during a run");
-    if (running && run_kind == RUN_FINISH && phase != '0 &&
-        alarm_held != (antenna_alarm[subband] || delay_alarm[run_antenna]))
-      $error("lms_engine: held alarm of subband %0d behind its slot", subband);
   end
 `endif
 

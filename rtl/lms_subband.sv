@@ -16,6 +16,7 @@ module lms_subband (
   input  logic signed [43:0] c_q,
   input  logic        [44:0] q,
   input  logic               loaded,
+  input  logic               held,           // finish run: K of this subband is kept
   input  logic        [35:0] theta,
   input  logic        [31:0] reference,
   input  logic               turn,
@@ -630,8 +631,8 @@ module lms_subband (
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      result         <= loaded ? {4'b0, reference_new} : {4'b0, reference};
-      result_updated <= loaded;
+      result         <= loaded && !held ? {4'b0, reference_new} : {4'b0, reference};
+      result_updated <= loaded && !held;
     end else begin
       if (skip && !turn)           result <= theta;
       else if (skip)               result <= {clamped_i, clamped_q};
