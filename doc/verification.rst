@@ -2005,8 +2005,9 @@ F12, with the settle limit of 1.7°         correction transfer 0 at 2287972000 
 ----------------------------
 
 Three paths of the full device were shortened without moving any decision by
-a cycle. Each carries a check in the RTL that stops the simulation when the
-register and the value it stands for differ.
+a cycle. The first two carry a check in the RTL that stops the simulation
+when the new register or address and what it stands for differ; the third
+moves no register.
 
 * The correlator sets its first history address in the cycle of the slot
   lookup, whether or not the lookup starts a correlation, so that the
@@ -2016,15 +2017,19 @@ register and the value it stands for differ.
 * The symbol timer counts timer_phase_next one phase ahead of timer_phase,
   and the antenna framer's phase match compares it with the load phase. The
   timer checks in every cycle that it is the phase after timer_phase.
-* The LMS engine registers the alarm that holds K of the slot's subband in
-  a finish run. run_antenna and the subband hold for a whole slot, and the
-  alarms do not change during a finish run, so the register lags only in
-  phase 0 of a slot, while a finish run takes it at its result phase. The
-  engine checks the register against the alarms in every other phase of a
-  finish run.
+* The alarm that keeps K of a subband in a finish run goes to the finish
+  result select only, no longer through the skip decision of the update
+  arithmetic, which fed the rounding carry of the CORDIC's start radius.
+  The hold is 0 in every run but a finish run, and a finish run takes the
+  loaded flag at its result select only, so the results are unchanged.
 
-``make unit`` passed 8 of 8 and ``make tb`` 50 of 50 on aceb2a1. Each check
-was seen to fail once on a bad input in a copy of the tree, as listed below.
+``make unit`` passed 8 of 8 and ``make tb`` 50 of 50 on aceb2a1. That
+commit registered the hold instead, with a check of the register against
+the alarms; it grew the correlator and LMS to 9,339 Comb cells in ``make
+unit-util``, over the limit of 9,336, and 4324c06 replaced it with the
+separate input above (9,336 cells), whose runs are those of the release run
+(section 6.8). Each check was seen to fail once on a bad input in a copy of
+the tree, as listed below.
 
 =========================================  ===========================================================
 Bad input                                  First failure
@@ -2033,15 +2038,16 @@ X2, the correlator's lookup tied low       ``correlator: start without lookup`` 
                                            stopped the simulation (section 7)
 timer_phase_next loaded with 2 instead of  ``symbol_timer: timer_phase_next 2 with timer_phase 0`` in
 1 on a sync_in pulse                       smoke at 4,028 ns, which stopped the simulation
-the held alarm without the antenna's       ``lms_engine: held alarm of subband 0 behind its slot`` in
-delay alarm                                loop_delay_calibration, which stopped the simulation
+the registered hold of aceb2a1 without     ``lms_engine: held alarm of subband 0 behind its slot`` in
+the antenna's delay alarm                  loop_delay_calibration, which stopped the simulation; the
+                                           check left with the register
 =========================================  ===========================================================
 
-A held alarm read from the next subband's alarm (``antenna_alarm[subband +
-1]``) passed loop_delay_calibration. In that test every subband of antenna
-6 is held by the antenna's delay alarm, so the subband index of the held
-alarm is not exercised by any card test, and the LMS engine's unit vectors
-have no calibration that keeps K (section 9).
+On aceb2a1 a hold read from the next subband's alarm (``antenna_alarm[subband
++ 1]``) passed loop_delay_calibration. In that test every subband of antenna
+6 is held by the antenna's delay alarm, so the subband index of the hold is
+not exercised by any card test, and the LMS engine's unit vectors have no
+calibration that keeps K (section 9).
 
 7 Planted Faults
 ================
