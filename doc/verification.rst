@@ -1765,39 +1765,47 @@ not read, or the netlist, whose TRELLIS_FF model starts at its reset value.
 6.8 Release run
 ---------------
 
-``make release`` ran on the release commit 9cf5215 from a clean checkout in
-40 min 14 s of wall time, with the results below. Release 1.0 (a45b66f) ran
-twice in the same way with 168 model tests, 38 card tests and 10 planted
-faults, all passing.
+``make release`` ran on the release commit 4324c06 (release 1.2) from a
+clean checkout, with the results below. Release 1.1 (9cf5215) passed the
+same way with 201 model tests, 48 card tests, 11 planted faults, 98.19 %
+line coverage and a latency of 1,118.763 ns, before the primitive models
+followed the vendor's (Primitive Models, Record). Release 1.0 (a45b66f) ran
+twice with 168 model tests, 38 card tests and 10 planted faults, all
+passing.
 
 ====================================  ==============================================
 Stage                                 Result
 ====================================  ==============================================
-model tests                           201 passed
-unit testbenches                      8 of 8 pass, with their self-checks
-card testbench, short frames          48 of 48 pass, no known failure
-planted faults                        11 caught, 0 missed, F1 equivalent
-line coverage (section 10)            98.19 %, 2,707 of 2,757 lines
+model tests                           210 passed
+unit testbenches                      8 of 8 pass, with their self-checks; the LMS
+                                      engine in 1,558 runs
+card testbench, short frames          50 of 50 pass, no known failure
+planted faults                        13 caught (11 drawn, X1 and X2 directed),
+                                      0 missed, F1 equivalent
+line coverage (section 10)            98.19 %, 2,719 of 2,769 lines
 smoke and tb_selfcheck at full size   pass, 7 of 7 antenna frames bit for bit,
-                                      latency 1,118.763 ns without wander
+                                      latency 1,130.763 ns without wander
 loop_step_full                        pass, 700 frames and 232 corrections bit
                                       for bit, no busy discard
 loop_delay_step_full                  pass, 960 frames, 492 corrections and 492
                                       delay words bit for bit, no busy discard,
-                                      returning subbands within 0.483° of their
+                                      returning subbands within 0.471° of their
                                       need
 netlist smoke and tb_selfcheck        pass, 7 of 7 antenna frames bit for bit,
-                                      latency 1,118.763 ns
-netlist loop_step                     pass, 1,599 frames and 214 corrections bit
+                                      latency 1,130.763 ns
+netlist loop_step                     pass, 1,600 frames and 214 corrections bit
                                       for bit
 four-state run                        pass, no X at a pin or in 45 register
                                       reads; the +inject_x run fails as required
+                                      (3,578 failed X checks)
 ====================================  ==============================================
 
-The latency is one core cycle longer than in section 6.4, because the
-antenna framer's start inputs cross the device as register copies and the
-weighting pipeline holds the payload a cycle longer to match (specification
-4.4). Every test that measures the latency found it identical after each
+The latency is 12 ns longer than release 1.1's, because the testbench's
+models of the DDR cells follow the vendor's latency (Primitive Models,
+Record); no RTL cycle was added. Release 1.1's 1,118.763 ns was one core
+cycle longer than in section 6.4, because the antenna framer's start inputs
+cross the device as register copies and the weighting pipeline holds the
+payload a cycle longer to match (specification 4.4). Every test that measures the latency found it identical after each
 reset and relink and equal on all eight antennas.
 
 6.9 Delay term
@@ -2341,10 +2349,12 @@ The lines are counted by the following rules.
 ------------
 
 The figures below come from ``make coverage`` in the release run on commit
-9cf5215, in which every test passed (48 of the card testbench and 8 of the
-unit testbenches). The total is 2,707 of 2,757 lines, 98.19 %. Release 1.0
-(a45b66f, 38 card tests) gave 2,589 of 2,643 lines, 97.96 %. The first run,
-on commit 4c3e73a with 29 card tests, gave 2,524 of 2,578 lines, 97.91 %.
+4324c06 (release 1.2), in which every test passed (50 of the card testbench
+and 8 of the unit testbenches). The total is 2,719 of 2,769 lines, 98.19 %.
+Release 1.1 (9cf5215, 48 card tests) gave 2,707 of 2,757 lines, 98.19 %,
+release 1.0 (a45b66f, 38 card tests) 2,589 of 2,643 lines, 97.96 %. The
+first run, on commit 4c3e73a with 29 card tests, gave 2,524 of 2,578 lines,
+97.91 %.
 
 The lines per file are given in the following table.
 
@@ -2352,13 +2362,13 @@ The lines per file are given in the following table.
 File                      Lines    Reached    Percent
 ========================  =======  =========  =========
 adapt_path.sv             61       61         100.00
-antenna_tx.sv             166      151        90.96
+antenna_tx.sv             165      150        90.91
 card_top.sv               1        1          100.00
 cdc_sync.sv               9        9          100.00
 clock_reset.sv            118      117        99.15
 cordic.sv                 51       51         100.00
 corr_link.sv              97       97         100.00
-correlator.sv             56       56         100.00
+correlator.sv             59       59         100.00
 crc32_word.sv             19       4          21.05
 fft_butterfly.sv          5        5          100.00
 fft_cosine_rom.sv         15       8          53.33
@@ -2382,11 +2392,11 @@ serial_divider.sv         16       16         100.00
 spi_slave.sv              93       93         100.00
 stats_core.sv             233      232        99.57
 stats_obs.sv              51       51         100.00
-symbol_timer.sv           20       20         100.00
+symbol_timer.sv           27       27         100.00
 weight_fold.sv            126      126        100.00
-weight_path.sv            98       98         100.00
+weight_path.sv            101      101        100.00
 weight_unit.sv            62       62         100.00
-total                     2,757    2,707      98.19
+total                     2,769    2,719      98.19
 ========================  =======  =========  =========
 
 The first run, on the RTL of commit d6f1911 with the same steps run by hand,
@@ -2423,13 +2433,13 @@ b0236476a8df6eee, seen b0236476a8e06eee (and 245 more)``.
 10.3 Lines not reached
 ----------------------
 
-The 50 lines not reached on commit 9cf5215 are given in the following
+The 50 lines not reached on commit 4324c06 are given in the following
 table, grouped by reason.
 
 =======================  ======================  =====  ==========================================
 Reason                   Lines                   Count  Detail
 =======================  ======================  =====  ==========================================
-function evaluated at    antenna_tx 318 to 336   15     crc32_word64 and crc_matrix build the
+function evaluated at    antenna_tx 319 to 337   15     crc32_word64 and crc_matrix build the
 elaboration only                                        localparam CRC_MATRIX
                          crc32_word 21 to 40     15     advance and tap_mask build the localparam
                                                         MASK of every output bit
@@ -2445,7 +2455,7 @@ error path not driven    reg_bus 536 to 539      4      a far access ended befor
                                                         the 7-cycle wait after a release, or a
                                                         crossing not ready for 64 cycles. No
                                                         test places a reset or a stop there.
-                         stats_core 552          1      a payload word out of sequence while the
+                         stats_core 551          1      a payload word out of sequence while the
                                                         sent snapshot is taken. No test skips or
                                                         repeats a payload index while a
                                                         snapshot is armed.

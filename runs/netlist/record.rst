@@ -199,6 +199,13 @@ short-frame netlist matched 1,599 frames and 214 corrections, and the delay
 term's probes are left out of the netlist runs like the other internal
 nets.
 
+The release 1.2 run on 4324c06, with the testbench's DDR cell models that
+follow the vendor's, passed all five. smoke matched 7 of 7 frames with a
+latency of 1,130.763 ns, as the RTL on the same commit, loop_step on the
+short-frame netlist matched 1,600 frames and 214 corrections, and the
+four-state run saw no X at a pin to 504.6 µs and none in 45 reads, while the
++inject_x run failed with 3,578 failed X checks.
+
 
 6 SPI Pad Cell
 ==============

@@ -198,3 +198,35 @@ limit (1.1 x release 1.0)                  9,336  5       13          1,243  1  
 
 Both units keep their limits, the correlator and LMS with 23 Comb cells to
 spare.
+
+8 Release 1.2
+=============
+
+``make unit-util`` in the release run on 4324c06 gave the figures below, in
+Comb cells of the hierarchical synthesis, beside those of ab82810, which
+keeps K over a set alarm in a calibration and takes the turn without a mean
+error, and of aceb2a1. aceb2a1 registered the alarm that keeps K in the LMS
+engine and went over the limit; 4324c06 takes that alarm into the finish
+result select alone instead (Card Testbench and Test Plan, section 6.11).
+
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+Run                              Commit    LMS    LMS     LMS         Fold   Fold    Fold
+                                           Comb   DP16KD  MULT18X18D  Comb   DP16KD  MULT18X18D
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+release 1.0                      e1325d4   8,488  5       12          1,130  1       4
+release 1.1                      9cf5215   9,313  5       12          1,022  1       4
+calibration hold, turn           ab82810   9,328  5       12          1,022  1       4
+registered hold                  aceb2a1   9,339  5       12          1,022  1       4
+release 1.2                      4324c06   9,336  5       12          1,022  1       4
+limit (1.1 x release 1.0)                  9,336  5       13          1,243  1       4
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+
+Both units keep their limits in release 1.2, the correlator and LMS with no
+Comb cell to spare. The lms_engine module alone was 1,383 LUT4 on ab82810
+and 1,396 on aceb2a1, and a variant of aceb2a1 that registered the hold
+together with the run kind gave 9,358 for the unit, so a change of a few
+LUTs in the engine moves the unit across the limit. The
+9,339 of aceb2a1 and the variant were run by hand on scratch copies of the
+tree; the figure of 4324c06 is the release run's. No unit was run out of
+context for release 1.2.
+
