@@ -1,4 +1,4 @@
-# falzarego-eq, release 1.1
+# falzarego-eq, release 1.2 candidate
 
 FPGA image of the eight-antenna beamforming and equalizer card. Eight
 frequency-domain layers arrive from the fronthaul card over LVDS, are weighted
@@ -79,92 +79,68 @@ picture and the loop study's plots.
 
 ## Status
 
-Release 1.1 is commit 9cf5215. `make release` ran on it from a clean checkout
-and passed in 40 min 14 s of wall time, and a second clean checkout ran
-`make pnr SEED=2`. Every figure below comes from that run unless its row
-names another commit or run. Short frames (`SHORT_FRAMES`) keep every rule of
-the specification but shrink a symbol to 500 core cycles and the FFT to 128
+Commit 4324c06 is the candidate for release 1.2. `make release` ran on it
+from a clean checkout, and every stage passed except the committed seed 2 of
+`make seeds`, whose place and route had not ended after 1 h 58 min when
+this was written (nextpnr's router, see the known issues); seed 2 of a second clean
+checkout had not ended either. The release verdict, seed 2's figures and the
+bitstream hash are therefore open, and release 1.1 (9cf5215) stays the
+release. Every figure below comes from that run unless its row names another
+commit or run. Short frames (`SHORT_FRAMES`) keep every rule of the
+specification but shrink a symbol to 500 core cycles and the FFT to 128
 points, so the testbench covers many symbols.
 
 | Item | Figure | Commit, run |
 |---|---|---|
-| Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | 9cf5215, `make release` |
-| Model tests | 201 passed | 9cf5215, `make release` |
-| Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,558 runs against the model's update_antenna | 9cf5215, `make release` |
-| Top-level testbench, short frames | 48 of 48 tests pass, among them 21 closed-loop tests bit for bit against the model, 9 of them on the delay term; every correction written into the fold's table is range-tested in every test; no known failure | 9cf5215, `make release` (Card Testbench and Test Plan, section 5) |
-| Planted faults | 11 caught, 0 missed; F1 listed as equivalent; F12 lies in the delay term | 9cf5215, `make release` (Card Testbench and Test Plan, section 7) |
-| Full-size smoke test (`make tb-full`) | 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word | 9cf5215, `make release` |
-| Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, subbands 0 and 15 of the delayed antenna within 0.483° of their need (9.3°) when traffic returns; no capture discarded as busy in either, so OBS_DISCARD is not moved by busy captures | 9cf5215, `make release` (Full-Size Closed-Loop Step, Record) |
-| Latency at the pins, layer marker to antenna marker | 1,118.763 ns at release_offset 160, identical after every reset and relink and equal on all antennas; limit 3 µs | 9cf5215, latency_resets, domain_resets, every loop test and the full-size runs |
-| Line coverage of rtl/, every test of `make tb` and `make unit` | 98.19 % (2,707 of 2,757 lines, limit 90 %); 50 lines not reached, each with its reason | 9cf5215, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
-| Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,118.763 ns), loop_step passes on the short-frame netlist (1,599 frames and 214 corrections bit for bit) | 9cf5215, `make release` (Netlist Simulation and Four-State Run, Record) |
-| Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,581 failed checks) | 9cf5215, `make release` |
-| Place and route, four seeds | every clock with hold and the 5 % aim, every routed-delay bound, crossing bound and DSP block check met on all four seeds, with the SPI registers in their I/O cells, every bitstream packed: core 141.90, 143.55, 153.52, 133.58 MHz (aim 131.25); lrx 152.77, 157.51, 144.38, 149.05 MHz; orx 128.70, 114.59, 129.15, 120.77 MHz; dsp 109.17, 117.44, 113.38, 113.75 MHz (aim 94.5); ctrl 127.62 MHz or more; core-start launch spread 0.046 to 0.105 ns (bound 0.4) | 9cf5215, `make release` (Place and Route of the Card, Record, section 20) |
-| Crossings on the routed design | 909 paths between clocks per seed, every one within the bound of its crossing, the delay word of the transfer among them; closest the phase check sample, 1.141 ns against 1.5 ns | 9cf5215, `make release` (Place and Route of the Card, Record, section 20.2) |
-| DSP blocks on one clock (review finding C9) | every DSP block on one clock and every multiplier register on CLK0 on all four seeds, after 8, 3, 2 and 3 multipliers were moved | 9cf5215, `make release` (Place and Route of the Card, Record, sections 17 and 20) |
-| Pins of release 1.0 | `git diff a45b66f 9cf5215 -- constraints/card.lpf doc/pin_table.rst` prints nothing | 9cf5215 (Place and Route of the Card, Record, section 20.3) |
-| Bitstream of the committed seed | the same SHA-256 in the release run, in the second clean checkout and in a run of 1f04027: 069023ba13f31d17dfedcd7c6f08ee22656e2e5476cbbf4de114dc2c8b8263db | 9cf5215 (Beamforming and Equalizer Card, Hand-off, section 8) |
-| Utilization, every seed | 30,516 TRELLIS_COMB, 22,974 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | 9cf5215, `make release` |
-| Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,313 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12); fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | 9cf5215, `make release` (Out-of-Context Unit Timing, Record, section 7) |
-| Utilization per unit (`make unit-util`) | 28,798 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | 9cf5215, `make release` |
-| LMS engine out of context, with the delay term | 128.70 MHz against the 120 MHz aim; UPDATE_CYCLES 1,600 against 1,710 | 9cf5215, `make ooc OOC_UNITS=lms_engine` (Out-of-Context Unit Timing, Record, section 6) |
+| Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | 4324c06, `make release` |
+| Model tests | 210 passed | 4324c06, `make release` |
+| Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,558 runs against the model's update_antenna | 4324c06, `make release` |
+| Top-level testbench, short frames | 50 of 50 tests pass, among them 23 closed-loop tests bit for bit against the model; loop_delay_calibration shows the alarms of antenna 6 kept through its calibration, loop_delay_alarm the delay alarm at ALARM, ALARM_MASK bit 8 and irq_n, loop_fold_batch a fold start at every cycle of a correction batch; every correction written into the fold's table is range-tested in every test; no known failure | 4324c06, `make release` (Card Testbench and Test Plan, sections 5 and 6.10) |
+| Planted faults | 13 caught, 0 missed: 11 drawn, F1 listed as equivalent, and the directed X1 (corr_busy out of the fold start) and X2 (the correlator's lookup tied low) | 4324c06, `make release` (Card Testbench and Test Plan, section 7) |
+| Full-size smoke test (`make tb-full`) | 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word | 4324c06, `make release` |
+| Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, the 16 returning subbands within 0.471° of their need (9.3° at subbands 0 and 15 of the delayed antenna); no capture discarded as busy in either | 4324c06, `make release` (Full-Size Closed-Loop Step, Record) |
+| Latency at the pins, layer marker to antenna marker | 1,130.763 ns at release_offset 160 with the testbench's DDR cell models that follow the vendor's, identical after every reset and relink and equal on all antennas; limit 3 µs | 4324c06, latency_resets, domain_resets, every loop test and the full-size runs (Primitive Models, Record) |
+| Line coverage of rtl/, every test of `make tb` and `make unit` | 98.19 % (2,719 of 2,769 lines, limit 90 %); 50 lines not reached, each with its reason | 4324c06, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
+| Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,130.763 ns), loop_step passes on the short-frame netlist (1,600 frames and 214 corrections bit for bit) | 4324c06, `make release` (Netlist Simulation and Four-State Run, Record) |
+| Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,578 failed checks) | 4324c06, `make release` |
+| Place and route, four seeds | every clock with hold and the 5 % aim, every routed-delay bound, crossing bound and DSP block check met on seeds 1, 3 and 4, with the SPI registers in their I/O cells, every bitstream packed (seed 2 not ended): core 151.79, -, 132.80, 141.14 MHz (aim 131.25); lrx 138.56, -, 157.06, 143.66 MHz; orx 119.50, -, 105.44, 121.32 MHz; dsp 111.59, -, 111.00, 105.17 MHz (aim 94.5); ctrl 127.05, -, 121.55, 135.15 MHz; core-start launch spread 0.052, -, 0.063, 0.022 ns (bound 0.4) | 4324c06, `make release` (Place and Route of the Card, Record, section 21) |
+| Crossings on the routed design | 909 paths between clocks per seed, every one within the bound of its crossing | 4324c06, `make release` (Place and Route of the Card, Record, section 21.2) |
+| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on seeds 1, 3 and 4, after 4, -, 5, 7 multipliers were moved | 4324c06, `make release` (Place and Route of the Card, Record, section 21) |
+| Pins of release 1.0 | `git diff a45b66f 4324c06 -- constraints/card.lpf doc/pin_table.rst` prints nothing | 4324c06 (Place and Route of the Card, Record, section 21.3) |
+| Bitstream of the committed seed | open: seed 2 had not ended in either checkout | 4324c06 (Beamforming and Equalizer Card, Hand-off, section 8) |
+| Utilization, every seed | 30,555 TRELLIS_COMB, 22,983 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | 4324c06, `make release` |
+| Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,336 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12), no LUT to spare; fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | 4324c06, `make release` (Out-of-Context Unit Timing, Record, section 8) |
+| Utilization per unit (`make unit-util`) | 28,808 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | 4324c06, `make release` |
+| LMS engine out of context, with the delay term | 128.70 MHz against the 120 MHz aim; UPDATE_CYCLES 1,600 against 1,710 | 9cf5215, `make ooc OOC_UNITS=lms_engine` (Out-of-Context Unit Timing, Record, section 6); not run on 4324c06 |
 | Link timing budgets at the pins | margin per side: layer 0.280 ns, observation 0.669 ns, antenna 0.120 ns, with the assumed source, board and front-end figures marked; MISO 1.3 ns at 6.25 MHz | FPGA Interface Specification, sections 3.6 and 4.3 |
 | Pin and bank plan | every port placed with its ball and I/O type, checked against the plan; the committed Pin Table equals a fresh generation from the LPF | `make pins` in CI |
-| CI (`.ci/run` from a clean clone, empty HOME) | passed in 17 min 59 s on an otherwise idle machine with the planted faults six at a time (21 min 8 s on 6e06d16 with four at a time): 201 model tests, 8 unit tests, 48 of 48 testbench tests, 11 faults caught | 6f177c2, whose RTL is that of 9cf5215 |
+| CI (`.ci/run` from a clean clone, empty HOME) | passed in 27 min 15 s with the planted faults seven at a time, while three place-and-route runs of the release shared the machine: 210 model tests, 8 unit tests, 50 of 50 testbench tests, 13 faults caught | 4165e39, whose RTL is that of 4324c06 |
 | Loop study, mu = 1/8 | 1 dB, 10° step settled in 19 updates; stable at 80 and 96 µs; later returns discarded | dd65b3f, Loop Study, Record |
-| Loop study of the delay term, DELAY_MU 5, TURN_MIN 128 | 2 ns step with four subbands empty: within 0.244° on return (limit 1°); 5 ns step: subbands 2 to 13 within 0.165°, alarms only on subbands 0, 1 and 15, whose need is beyond 20°; 1 dB, 10° step with the term on equal bit for bit to the term off; switched on after a 2 ns drift with a largest step of 0.682° (one update 1.188°); D3 case at most 19.9997°; calibrated 6 ns observation delay within ±0.015° of delta; a subband empty for 1,000,000 updates at 20 dB reaches 1.217° (known issue) | 0b6639e, Loop Study, Record |
+| Loop study of the delay term, DELAY_MU 5, TURN_MIN 128 | 2 ns step with four subbands empty: within 0.244° on return (limit 1°); 5 ns step: subbands 2 to 13 within 0.165°, alarms only on subbands 0, 1 and 15, whose need is beyond 20°; 1 dB, 10° step with the term on equal bit for bit to the term off; switched on after a 2 ns drift with a largest step of 0.682° (one update 1.188°); D3 case at most 19.9997°; calibrated 6 ns observation delay within ±0.015° of delta | 0b6639e, Loop Study, Record |
+| Long-empty subbands with the turn without a mean error (review finding D6) | 1,000,000 updates at 20 dB, d = 5: subbands 0 and 15 empty within 0.684° of their need, 7 and 8 empty within 0.566° (limit 1°); walk per 1,000 turns -0.0000° (standard error 0.0009°), against +0.0896° in release 1.1 | f65a6c3, Loop Study, Record, section 7 |
 
 What is met: the formats, frames, timing, registers and adaptation arithmetic
 are specified, and the whole card is built with the per-antenna delay term.
 The forward path and the closed adaptation loop, the delay term included,
 are checked bit for bit against the model at the pins, at short and at full
-frame size, and on the synthesized netlist. With DELAY_MU 0 the corrections
-are those of release 1.0, the delay step's empty subbands follow the slope
-when traffic returns, a slope beyond the range raises the delay alarm, every
-correction written into the fold's table is within the clamp's range, and
-every antenna is updated in short frames. The term grew the correlator and
-LMS by 9.7 % and the fold not at all. Latency is far inside 3 µs and identical
-after every reset and relink. Every clock with 5 % to spare, every
-routed-delay bound, crossing bound and DSP block check is met on the full
-device on all four seeds, with the pins of release 1.0, and the committed
-seed's bitstream is reproduced bit for bit. Line coverage is above 90 %, and
-the four-state run shows no unknown output or register read after reset.
+frame size, and on the synthesized netlist. A calibration keeps K of every
+subband in alarm and of every subband of an antenna in delay alarm, so the
+alarms of a chain at the clamp stay through it; a turn carries no mean
+error, so a subband left empty for 256 s returns within 1° of its need; the
+delay alarm reaches ALARM, its mask and irq_n as the model says; and a fold
+start placed against every cycle of a correction batch leaves the tables
+bit for bit. Every MULT18X18D has its CE lines high and its RST lines low.
+The term keeps the growth limits over release 1.0. Latency is far inside
+3 µs and identical after every reset and relink. Every clock with 5 % to
+spare, every routed-delay bound, crossing bound and DSP block check is met
+on the full device on seeds 1, 3 and 4, with the pins of release 1.0; the committed seed 2 and its bitstream are open. Line coverage is above
+90 %, and the four-state run shows no unknown output or register read after
+reset.
 
-What is open is listed below.
-
-## Since release 1.1
-
-Commit ab82810 holds the multipliers with every CE line high and every RST
-line low, the primitive models that follow the vendor's, the calibration that
-keeps K over a set alarm and the turn without a mean error. Runs on it (not a
-release run): `make lint model-test` 210 model tests passed; `make tb` 50 of
-50 tests passed, loop_delay_calibration, loop_delay_alarm and loop_fold_batch
-among them, no known failure; `make unit-util` correlator and LMS 9,328 LUTs,
-5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13), fold 1,022 LUTs, 1 DP16KD, 4
-MULT18X18D (limits 1,243, 1, 4); `make seeds` every clock and hold, crossing
-bound and DSP block check met on seeds 1 to 4 (100 of 100 multipliers with
-CE0 to CE3 on VCC and RST0 to RST3 on GND), core 140.73, 142.07, 134.54,
-141.74 MHz, lrx 146.63, 153.70, 139.06, 141.90 MHz, orx 127.05, 124.24,
-131.41, 131.82 MHz, dsp 95.85, 91.46, 102.28, 96.52 MHz. The latency at the
-pins with the vendor's DDR cell latency is 1,130.763 ns (Primitive Models,
-Record).
-
-Open on ab82810: dsp on seed 2 (91.46 MHz) misses the 5 % aim of 94.5 MHz,
-on the path from the engine's antenna register through the engine's busy
-flag into the correlation start and the history read address (8.5 ns of
-routing of 10.9 ns); `make cell-settings` fails because nextpnr-ecp5 leaves
-the modes of ECLKBRIDGECS and the DCCA buffers cleared (review finding V10);
-the DELAYG in ECLK_CENTERED mode is written as 11 taps (V11); the LVCMOS pads
-take the tile's pull-down (V12); the middle subbands still walk up to 0.015°
-per 1,000 turns (Loop Study, Record, section 7); loop_delay_limit settles
-within 1.7°, the limit drawn from five noise seeds, above the loop study's
-1°; loop_fold_batch forces the fold request on an internal net. Release 1.2
-(`make release` from a clean checkout, coverage, netlist, four-state and
-full-size runs, a second bitstream) has not been run. The LMS engine's unit
-vectors start their full-range calibration from a card reset since 2b307a1,
-because a kept K left the ends of the exponent range unreached. CI (`.ci/run` from a clean clone, empty HOME) passed on
-2b307a1 in 21 min 23 s, above the twenty-minute aim, with 12 planted faults
-caught (the directed X1 among them) and 50 of 50 testbench tests.
+What is open is listed below. `make cell-settings`, which compares every
+cell setting with the text configuration, fails on the cleared modes of
+ECLKBRIDGECS and the DCCA buffers (review finding V10) and is not part of
+`make release`.
 
 ## Model
 
@@ -204,7 +180,7 @@ the following limits.
 | Phase ramp inside a subband | a per-subband weight cannot follow it; 0.633° across one subband for each ns of delay, ±1.33° at the edges of a subband at the 4.2 ns limit | specification 7.7 |
 | Lag of the subbands that are not updated | they take the turn of their antenna's previous update, and a pending turn below TURN_MIN (128, 0.044° per subband) is carried, so subbands 0 and 15 can lag by 0.33° | specification 7.7.2 and 7.7.4 |
 | Slope needs a pair of adjacent updated subbands | with none, delta holds and the empty subbands keep their phase as in release 1.0 (9.5° off at subbands 0 and 15 after a 2 ns step) | loop study, partly loaded symbols |
-| Walk of a subband left empty for minutes at low SNR | every turn is a CORDIC round trip; at 20 dB the walk stays within 0.63° in 200,000 updates of the antenna (51 s) but reaches 1.2° in 1,000,000 (256 s); no turn was applied at 40 dB | loop study, long-empty bench (review finding D6) |
+| Walk of a subband left empty for minutes at low SNR | every turn is a CORDIC round trip; with T made odd and x0 truncated the walk per 1,000 turns of subbands 0 and 15 is zero within its standard error, and over 1,000,000 updates at 20 dB (256 s) subbands 0 and 15 stay within 0.684° and 7 and 8 within 0.566° of their need; the middle subbands keep up to 0.015° per 1,000 turns | loop study, section 7 (review finding D6) |
 | Slope bias of the missing DC subcarrier | subbands 7 and 8 are one subcarrier further apart, 0.13 % of the slope with full frames and 1.3 % with short frames | loop study |
 | Observation-path delay | calibrated out by K, within ±0.015° per subband of delta for 6 ns | loop study |
 | Calibration noise | at 20 dB the noise in K leaves delta 0.04° to 0.09° per subband short of the slope | loop study |
@@ -214,16 +190,18 @@ the following limits.
 | Issue | Reason | Status |
 |---|---|---|
 | Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.305 to 0.535 ns on the release seeds); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four release seeds (0.057 to 0.076 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
-| LMS engine out of context at 128.70 MHz against the 120 MHz aim (9cf5215), 8.7 MHz of margin | one CORDIC iteration per cycle on a carry chain | every release seed meets dsp (109.17 to 117.44 MHz), where the CORDIC load or iteration is the worst path |
-| Resource figures differ from the requirements' estimates (9cf5215, `make unit-util`): 28,798 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,313 against 6,500, the register bus and statistics 5,154 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
-| No region or locked cell holds the core logic; 8 of the 20 placement groups (weighting units 2 to 6, the broadcast and gather, the fold, the correlator and LMS) change their majority third between the release seeds | regions per weighting unit stalled both placers, and no run has shown a region to help | every release seed meets; Floorplan, section 3 |
+| LMS engine out of context at 128.70 MHz against the 120 MHz aim (9cf5215), 8.7 MHz of margin; not run on 4324c06 | one CORDIC iteration per cycle on a carry chain | every seed of 4324c06 that ended meets dsp (105.17 to 111.59 MHz), where the CORDIC iteration is the worst path |
+| Resource figures differ from the requirements' estimates (4324c06, `make unit-util`): 28,808 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,336 against 6,500, the register bus and statistics 5,123 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
+| No region or locked cell holds the core logic; 6 of the 20 placement groups (Antenna weighting unit 2, Antenna weighting unit 3, Antenna weighting unit 6, Antenna weighting unit 7, Weight fold and bank swap, Subband correlator and complex LMS) change their majority third between seeds 1, 3 and 4 of 4324c06 | regions per weighting unit stalled both placers, and no run has shown a region to help | every seed meets; Floorplan, section 3 |
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
-| The worst core paths are in the antenna framer: on seed 2 marker_mute crosses the device into the header CRC term (6.97 ns, 143.55 MHz), on seed 4 core reaches 133.58 MHz | the inputs of marker_mute sit beside the symbol timer and all its loads at the outputs, and a copy register would move the mute decision by a cycle; the weighting saturation and the fold's copy lookup, worst on c0e5455 (seed 4 at 124.88 MHz), are registered since a4c9520 | met with the 5 % aim on all four release seeds; listed (Place and Route of the Card, Record, sections 19 and 20) |
+| The worst core paths differ per seed and are mostly routing: on seed 3 the statistics' input index into capture_done (7.53 ns, 132.80 MHz, 1.55 MHz over the aim), on seed 4 a weight RAM output into the weight pair register, on seed 1 the sync_in input register into the symbol timer | the framer's phase match, worst on a build of ab82810 with the correlator change alone (seed 3 at 126.98 MHz), compares two registers since aceb2a1 | met with the 5 % aim on every seed that ended; listed (Place and Route of the Card, Record, section 21) |
+| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 2,200 s, more than 6,000 s (not ended), 5,634 s and 340 s of routing on seeds 1 to 4 of 4324c06 (4,801 s on seed 1 of aceb2a1), so `make release` took more than 2 h 20 min | not traced; every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (1df7cd8 and aceb2a1, seed 2) | open; the committed seed 2 of the release run had not ended when this was written | listed (Place and Route of the Card, Record, section 21) |
+| CI took 27 min 15 s on 4165e39, above the twenty-minute aim | the run shared the machine with three place-and-route runs of the release; on 7afe657 CI passed in 19 min 57 s with 12 faults six at a time, and on 2b307a1 in 21 min 23 s; the 13 faults now run seven at a time, in two rounds | listed |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
 | A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 |
-| The LMS engine's unit test has no calibration that keeps K over a set alarm | its full-range calibration starts from a card reset, so that the ends of the K exponent range are reached | the rule is checked by the model tests and by loop_delay_calibration at the pins; listed |
+| The LMS engine's unit test has no calibration that keeps K over a set alarm, and no card test keeps K by a subband alarm alone | the unit test's full-range calibration starts from a card reset, so that the ends of the K exponent range are reached; loop_delay_calibration keeps every subband of antenna 6 by its delay alarm, so a hold read from the next subband's alarm passed it (aceb2a1, Card Testbench and Test Plan, section 6.11) | the rule is checked by the model tests and by loop_delay_calibration at the pins; listed |
 | After a calibration of a chain whose slope is at the limit, the next delay alarm is decided by noise, and a calibration before the loop has settled re-bases delta | DELAY_LIMIT equals the slope of corrections spanning 20°, and K takes the slope in force | listed in the Card Testbench and Test Plan, section 9 |
 | The short-frame delay tests run at DELAY_MU 2 and 3, and only the full-size run at the service value 5; loop_delay_limit settles within a limit of 1.7°, drawn from five noise seeds (worst 1.309°), above the loop study's 1° | short runs need a fast delta; one short capture moves the needed correction by up to 0.8° | the limit still fails F12; listed in the Card Testbench and Test Plan, section 9 |
 | The interrupt check judges ALARM bit 8 only, in loop_delay_alarm and the other delay tests | the model follows only bit 8 of ALARM | listed in the Card Testbench and Test Plan, section 9 |
@@ -239,7 +217,6 @@ the following limits.
 | No vendor model of ECLKSYNCB, CLKDIVF or DP16KD was found, and the vendor's MULT18X18D has no clock enables | the testbench models of those cells stay as written from the cells' parameters; a CLKDIVF that starts one edge-clock period later would give 1,134.763 ns at the pins | IDDRX2F, ODDRX2F, DELAYF and EHXPLLL follow the vendor's models (Primitive Models, Record); the others listed |
 | MULT18X18D and DP16KD behaviour in simulation | the testbench models follow the cells' parameters; no vendor simulation model is installed, and yosys has a black box only, so the netlist runs use the same testbench models | to confirm against the vendor's cell description |
 | DELAYG of the layer and observation data in ECLK_CENTERED mode is written as 11 taps, and the LVCMOS pads take the tile's pull-down, so a floating spi_cs_n selects the card | nextpnr-ecp5's count for the mode and the tile's cleared PULLMODE (review findings V11 and V12) | the receive margins assume the vendor's centred delay; the board needs a pull-up on spi_cs_n (Hand-off, section 9) |
-| dsp misses the 5 % aim on seed 2 of ab82810 (91.46 MHz against 94.5 MHz; every seed meets 90 MHz) | the engine's antenna register reaches the correlation start and the history read address through the engine's busy flag, 10.9 ns with 8.5 ns of routing | open; seeds 1, 3 and 4 reach 95.85 to 102.28 MHz |
 | Netlist simulated with zero delay | the routed netlist of nextpnr is not simulated | placed delays judged by the timing report only |
 | SPI board delays in the testbench (2 ns each way, 10 ns master setup) | assumed figures, marked as such in the Card Testbench and Test Plan | to confirm with the board; with them the MISO budget closes at 6.25 MHz with 1.3 ns (next row) |
 | MISO budget at 6.25 MHz closes with 1.3 ns on the assumed board and master figures and nextpnr-ecp5's cell figures: MISO changes up to 64.7 ns after SCK falls, 66 ns allowed (073e4ee, seeds 1 to 4) | MISO, its tri-state control and the first SCK and MOSI synchronizer stages sit in the pins' I/O cells; the LVCMOS33 buffer and I/O register delays are nextpnr-ecp5's speed grade 8 figures, not the data sheet's, and the ctrl clock skew between the SCK and MISO I/O cells is not reported by nextpnr and not counted (FPGA Interface Specification, section 4.3) | to check against the data sheet before release; an excess takes the margin ns for ns. The testbench models no routing or buffer delay |
@@ -256,7 +233,7 @@ the following limits.
 | Crossing paths timed with fixed cell allowances, not nextpnr's cell delays; the LUT RAM write-to-output allowance (2 ns) is assumed | nextpnr gives its scripts no cell delays (Clock and Reset Plan, section 6.2) | every crossing checked per seed by `make pnr`; allowances to compare with the datasheet |
 | Phase check sample path bounded at 1.5 ns, which leaves 0.5 ns for the difference of the core and phase clock insertion delays | nextpnr reports no clock insertion delay | to confirm before release |
 | nextpnr times every MULT18X18D register against CLK0, but shares and renumbers the clocks of a DSP block, so a dsp multiplier beside core ones was timed against core_clk (seed 4 of d6f1911: the LMS engine multiplier's paths, 6.05 and 6.42 ns, reported as dsp to core and core to dsp; 1 to 4 such blocks on every seed of a45b66f) | nextpnr's placer allows up to four nets per group of lines in a block, and its timing model takes CLK0 | closed on aeb9755 (`make seeds`): before routing flow/dsp_clocks.py moves the multipliers of one clock out of every block that holds two, and `make pnr` fails a seed whose routed DSP blocks hold two clocks or a register off CLK0; every seed met with every multiplier register on CLK0 (Clock and Reset Plan, section 6.5; Place and Route of the Card, Record, section 17). The moves come after the placer's refinement, and no routed netlist was simulated |
-| nextpnr-ecp5 leaves the modes of ECLKBRIDGECS and of the seven DCCA buffers cleared, and `make cell-settings` fails on seed 2 of ab82810 | the tool writes no setting for either; what the cleared mode does in the device is not known (review finding V10) | listed; the MULT18X18D product register no longer depends on an enable setting: every CE line is high and every RST low on all seeds of ab82810 (review finding V9) |
+| nextpnr-ecp5 leaves the modes of ECLKBRIDGECS and of the seven DCCA buffers cleared, and `make cell-settings` fails on 4324c06 (seed 1: 343 cells of 16 kinds, 2 parameters differ) | the tool writes no setting for either; what the cleared mode does in the device is not known (review finding V10) | listed; the MULT18X18D product register no longer depends on an enable setting: every CE line is high and every RST low on all seeds of 4324c06 (review finding V9) |
 | Some crossing rows name paths by the generated net names of yosys (the acknowledge tags of the register crossings, the written flags of the correction mirror) | those registers lost their own names in synthesis | a changed netlist leaves such paths unnamed, and the check then fails until the table is updated |
 | Core-start launches in silicon beyond the 1 ns of the Clock and Reset Plan, section 5.2 | the launch nets are equal only in nextpnr's delay model | the retries of section 5.1 cover errors up to about 2 ns in total (core_start_skew); beyond that the PLL alarm is raised and the core held (core_phase_alarm) |
 | The card testbench does not compile in Icarus | classes with queues, unpacked structs, `inside`, `ref` arguments and string `getc` are rejected by Icarus 13, so none of the 48 tests runs four-state; a smaller bench covers reset, core start, links, traffic and 45 register reads on one short scenario (Card Testbench and Test Plan, section 6.7) | listed |
