@@ -321,17 +321,19 @@ committed seed is build/pnr/seed2/card_top.bit. Its SHA-256 is computed with
    sha256sum build/pnr/seed2/card_top.bit
 
 and is given in the following table. No bitstream is committed. The
-``make release`` run from a clean checkout of the release commit, ``make pnr
-SEED=2`` from a second clean checkout and a run of 1f04027, whose RTL and
-LPF are the same, gave this hash, so a rebuild from the release commit with
-the tools of section 8.1 gives the same bitstream.
+``make release`` run from a clean checkout of 4324c06 gave this hash. ``make
+pnr SEED=2`` from a second clean checkout had not ended when this was
+written; seed 2 of 1df7cd8 gave one bitstream in two checkouts. 4324c06 is
+the release 1.2 candidate: core on seed 2 misses the 5 % aim.
+Release 1.1 (9cf5215) gave
+069023ba13f31d17dfedcd7c6f08ee22656e2e5476cbbf4de114dc2c8b8263db.
 
 ================  ================================================================
 Item              Value
 ================  ================================================================
-Release commit    9cf5215 (release 1.1)
+Release commit    4324c06 (release 1.2 candidate)
 Bitstream         build/pnr/seed2/card_top.bit
-SHA-256           069023ba13f31d17dfedcd7c6f08ee22656e2e5476cbbf4de114dc2c8b8263db
+SHA-256           c919c6c58c8609b6b960c27b1cb53d4754b842c7e33849e05ba3b1ef248d030e
 ================  ================================================================
 
 9 Cell Settings in the Bitstream

@@ -80,12 +80,11 @@ picture and the loop study's plots.
 ## Status
 
 Commit 4324c06 is the candidate for release 1.2. `make release` ran on it
-from a clean checkout, and every stage passed except the committed seed 2 of
-`make seeds`, whose place and route had not ended after 1 h 58 min when
-this was written (nextpnr's router, see the known issues); seed 2 of a second clean
-checkout had not ended either. The release verdict, seed 2's figures and the
-bitstream hash are therefore open, and release 1.1 (9cf5215) stays the
-release. Every figure below comes from that run unless its row names another
+from a clean checkout and passed in 2 h 42 min of wall time, but core on the
+committed seed 2 misses the 5 % aim (129.58 MHz against 131.25 MHz), so
+release 1.2 is not closed and release 1.1 (9cf5215) stays the release. A
+second clean checkout ran `make pnr SEED=2`, which had not ended when this
+was written. Every figure below comes from that run unless its row names another
 commit or run. Short frames (`SHORT_FRAMES`) keep every rule of the
 specification but shrink a symbol to 500 core cycles and the FFT to 128
 points, so the testbench covers many symbols.
@@ -103,11 +102,11 @@ points, so the testbench covers many symbols.
 | Line coverage of rtl/, every test of `make tb` and `make unit` | 98.19 % (2,719 of 2,769 lines, limit 90 %); 50 lines not reached, each with its reason | 4324c06, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
 | Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,130.763 ns), loop_step passes on the short-frame netlist (1,600 frames and 214 corrections bit for bit) | 4324c06, `make release` (Netlist Simulation and Four-State Run, Record) |
 | Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,578 failed checks) | 4324c06, `make release` |
-| Place and route, four seeds | every clock with hold and the 5 % aim, every routed-delay bound, crossing bound and DSP block check met on seeds 1, 3 and 4, with the SPI registers in their I/O cells, every bitstream packed (seed 2 not ended): core 151.79, -, 132.80, 141.14 MHz (aim 131.25); lrx 138.56, -, 157.06, 143.66 MHz; orx 119.50, -, 105.44, 121.32 MHz; dsp 111.59, -, 111.00, 105.17 MHz (aim 94.5); ctrl 127.05, -, 121.55, 135.15 MHz; core-start launch spread 0.052, -, 0.063, 0.022 ns (bound 0.4) | 4324c06, `make release` (Place and Route of the Card, Record, section 21) |
+| Place and route, four seeds | every clock with hold, every routed-delay bound, crossing bound and DSP block check met on all four seeds, the 5 % aim on seeds 1, 3 and 4 (core on seed 2 129.58 MHz against 131.25 MHz), with the SPI registers in their I/O cells, every bitstream packed: core 151.79, 129.58, 132.80, 141.14 MHz (aim 131.25); lrx 138.56, 141.62, 157.06, 143.66 MHz; orx 119.50, 141.44, 105.44, 121.32 MHz; dsp 111.59, 104.65, 111.00, 105.17 MHz (aim 94.5); ctrl 127.05, 137.38, 121.55, 135.15 MHz; core-start launch spread 0.052, 0.053, 0.063, 0.022 ns (bound 0.4) | 4324c06, `make release` (Place and Route of the Card, Record, section 21) |
 | Crossings on the routed design | 909 paths between clocks per seed, every one within the bound of its crossing | 4324c06, `make release` (Place and Route of the Card, Record, section 21.2) |
-| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on seeds 1, 3 and 4, after 4, -, 5, 7 multipliers were moved | 4324c06, `make release` (Place and Route of the Card, Record, section 21) |
+| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on all four seeds, after 4, 7, 5, 7 multipliers were moved | 4324c06, `make release` (Place and Route of the Card, Record, section 21) |
 | Pins of release 1.0 | `git diff a45b66f 4324c06 -- constraints/card.lpf doc/pin_table.rst` prints nothing | 4324c06 (Place and Route of the Card, Record, section 21.3) |
-| Bitstream of the committed seed | open: seed 2 had not ended in either checkout | 4324c06 (Beamforming and Equalizer Card, Hand-off, section 8) |
+| Bitstream of the committed seed | c919c6c58c8609b6b960c27b1cb53d4754b842c7e33849e05ba3b1ef248d030e in the release run; seed 2 of the second clean checkout had not ended when this was written; seed 2 of 1df7cd8 gave one bitstream in two checkouts | 4324c06 (Beamforming and Equalizer Card, Hand-off, section 8) |
 | Utilization, every seed | 30,555 TRELLIS_COMB, 22,983 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | 4324c06, `make release` |
 | Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,336 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12), no LUT to spare; fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | 4324c06, `make release` (Out-of-Context Unit Timing, Record, section 8) |
 | Utilization per unit (`make unit-util`) | 28,808 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | 4324c06, `make release` |
@@ -131,9 +130,10 @@ delay alarm reaches ALARM, its mask and irq_n as the model says; and a fold
 start placed against every cycle of a correction batch leaves the tables
 bit for bit. Every MULT18X18D has its CE lines high and its RST lines low.
 The term keeps the growth limits over release 1.0. Latency is far inside
-3 µs and identical after every reset and relink. Every clock with 5 % to
-spare, every routed-delay bound, crossing bound and DSP block check is met
-on the full device on seeds 1, 3 and 4, with the pins of release 1.0; the committed seed 2 and its bitstream are open. Line coverage is above
+3 µs and identical after every reset and relink. Every clock, every
+routed-delay bound, crossing bound and DSP block check is met on the full
+device on all four seeds, with the pins of release 1.0, and the 5 % aim on
+seeds 1, 3 and 4; core on seed 2 misses it by 1.67 MHz. Line coverage is above
 90 %, and the four-state run shows no unknown output or register read after
 reset.
 
@@ -190,13 +190,13 @@ the following limits.
 | Issue | Reason | Status |
 |---|---|---|
 | Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.305 to 0.535 ns on the release seeds); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four release seeds (0.057 to 0.076 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
-| LMS engine out of context at 128.70 MHz against the 120 MHz aim (9cf5215), 8.7 MHz of margin; not run on 4324c06 | one CORDIC iteration per cycle on a carry chain | every seed of 4324c06 that ended meets dsp (105.17 to 111.59 MHz), where the CORDIC iteration is the worst path |
+| LMS engine out of context at 128.70 MHz against the 120 MHz aim (9cf5215), 8.7 MHz of margin; not run on 4324c06 | one CORDIC iteration per cycle on a carry chain | every seed of 4324c06 that ended meets dsp (104.65 to 111.59 MHz), where the CORDIC iteration is the worst path |
 | Resource figures differ from the requirements' estimates (4324c06, `make unit-util`): 28,808 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,336 against 6,500, the register bus and statistics 5,123 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
-| No region or locked cell holds the core logic; 6 of the 20 placement groups (Antenna weighting unit 2, Antenna weighting unit 3, Antenna weighting unit 6, Antenna weighting unit 7, Weight fold and bank swap, Subband correlator and complex LMS) change their majority third between seeds 1, 3 and 4 of 4324c06 | regions per weighting unit stalled both placers, and no run has shown a region to help | every seed meets; Floorplan, section 3 |
+| No region or locked cell holds the core logic; 9 of the 20 placement groups (Antenna weighting unit 2, Antenna weighting unit 3, Antenna weighting unit 4, Antenna weighting unit 5, Antenna weighting unit 6, Antenna weighting unit 7, Weighting broadcast, gather and host weights, Weight fold and bank swap, Subband correlator and complex LMS) change their majority third between seeds 1, 2, 3 and 4 of 4324c06 | regions per weighting unit stalled both placers, and no run has shown a region to help | every seed meets; Floorplan, section 3 |
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
-| The worst core paths differ per seed and are mostly routing: on seed 3 the statistics' input index into capture_done (7.53 ns, 132.80 MHz, 1.55 MHz over the aim), on seed 4 a weight RAM output into the weight pair register, on seed 1 the sync_in input register into the symbol timer | the framer's phase match, worst on a build of ab82810 with the correlator change alone (seed 3 at 126.98 MHz), compares two registers since aceb2a1 | met with the 5 % aim on every seed that ended; listed (Place and Route of the Card, Record, section 21) |
-| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 2,200 s, more than 6,000 s (not ended), 5,634 s and 340 s of routing on seeds 1 to 4 of 4324c06 (4,801 s on seed 1 of aceb2a1), so `make release` took more than 2 h 20 min | not traced; every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (1df7cd8 and aceb2a1, seed 2) | open; the committed seed 2 of the release run had not ended when this was written | listed (Place and Route of the Card, Record, section 21) |
+| core misses the 5 % aim on the committed seed 2 of 4324c06: 129.58 MHz against 131.25 MHz (the clock, 125 MHz, is met), on antenna_link.pipe_sync into the header CRC term crc_parity, one route across the device (0.75 ns logic, 6.96 ns routing) | the same kind of path as marker_mute of release 1.1 (section 19 of the record): the framer's inputs sit beside the symbol timer and its loads at the outputs; on seeds 1, 3 and 4 core is 132.80 MHz or more | open; not attempted (Place and Route of the Card, Record, section 21) |
+| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 2,200 s, 7,978 s, 5,634 s, 340 s of routing on seeds 1 to 4 of 4324c06 (4,801 s on seed 1 of aceb2a1), so `make release` took 2 h 42 min | not traced; every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (1df7cd8 and aceb2a1, seed 2) | listed (Place and Route of the Card, Record, section 21) |
 | CI took 27 min 15 s on 4165e39, above the twenty-minute aim | the run shared the machine with three place-and-route runs of the release; on 7afe657 CI passed in 19 min 57 s with 12 faults six at a time, and on 2b307a1 in 21 min 23 s; the 13 faults now run seven at a time, in two rounds | listed |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
