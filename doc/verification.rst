@@ -2012,10 +2012,10 @@ F12, with the settle limit of 1.7°         correction transfer 0 at 2287972000 
 6.11 Registered timing paths
 ----------------------------
 
-Three paths of the full device were shortened without moving any decision by
-a cycle. The first two carry a check in the RTL that stops the simulation
-when the new register or address and what it stands for differ; the third
-moves no register.
+Four paths of the full device were shortened without moving any decision by
+a cycle. The first two and the fourth carry a check in the RTL that stops
+the simulation when the new register or address and what it stands for
+differ; the third moves no register.
 
 * The correlator sets its first history address in the cycle of the slot
   lookup, whether or not the lookup starts a correlation, so that the
@@ -2030,14 +2030,23 @@ moves no register.
   arithmetic, which fed the rounding carry of the CORDIC's start radius.
   The hold is 0 in every run but a finish run, and a finish run takes the
   loaded flag at its result select only, so the results are unchanged.
+* The antenna framer's CRC register and its header term take the marker
+  decision from two registers of their own, crc_marker and term_marker,
+  each formed a cycle ahead from the start copies like an output gate lane
+  and with its own busy term. On seed 2 of 4324c06 the route from the one
+  marker LUT among the frame registers to the CRC register's enable and
+  back crossed the device (0.75 ns of logic, 6.96 ns of routing, 129.58 MHz
+  on core). The framer checks in every cycle that both registers equal the
+  marker decision.
 
 ``make unit`` passed 8 of 8 and ``make tb`` 50 of 50 on aceb2a1. That
 commit registered the hold instead, with a check of the register against
 the alarms; it grew the correlator and LMS to 9,339 Comb cells in ``make
 unit-util``, over the limit of 9,336, and 4324c06 replaced it with the
 separate input above (9,336 cells), whose runs are those of the release run
-(section 6.8). Each check was seen to fail once on a bad input in a copy of
-the tree, as listed below.
+(section 6.8). ``make tb`` passed 50 of 50 on the commit that added the
+marker copies at the CRC. Each check was seen to fail once on a bad input
+in a copy of the tree, as listed below.
 
 =========================================  ===========================================================
 Bad input                                  First failure
@@ -2049,6 +2058,9 @@ timer_phase_next loaded with 2 instead of  ``symbol_timer: timer_phase_next 2 wi
 the registered hold of aceb2a1 without     ``lms_engine: held alarm of subband 0 behind its slot`` in
 the antenna's delay alarm                  loop_delay_calibration, which stopped the simulation; the
                                            check left with the register
+X3, crc_marker tied low                    ``antenna_tx: CRC marker 0, header term marker 1, marker
+                                           cycle 1`` in smoke at 5,596 ns, which stopped the
+                                           simulation (section 7)
 =========================================  ===========================================================
 
 On aceb2a1 a hold read from the next subband's alarm (``antenna_alarm[subband
@@ -2134,6 +2146,8 @@ X1   weight_fold, fold start       90    corr_busy taken   loop_fold_batch      
                                          out of the gate
 X2   adapt_path, correlator        284   lookup tied low   correlator_lookup     caught
      lookup
+X3   antenna_tx, CRC marker copy   369   crc_marker tied   crc_marker_copy       caught
+                                         low
 ===  ============================  ====  ================  ====================  ==========
 
 With X1 a fold can start in the middle of a correction batch, so it latches
@@ -2150,6 +2164,11 @@ is caught only when the log names the check; with X2 planted on the commit
 that made the change, ``flow/plant_faults.py run --only X2`` stopped the run
 at ``correlator: start without lookup``.
 ``--only ID`` runs the named faults of either table alone.
+
+X3 guards the framer's marker copies at the CRC. The check crc_marker_copy
+runs smoke and is caught only when the log names the framer's check; with
+X3 planted, ``flow/plant_faults.py run --only X3`` stopped the run at
+``antenna_tx: CRC marker 0, header term marker 1, marker cycle 1``.
 
 8 Known Failures
 ================

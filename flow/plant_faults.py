@@ -118,6 +118,11 @@ CHECKS = {
     "correlator_lookup": (["sh", "-c", "tb/run_tests.sh {work}/build/tb loop_step; status=$?; "
                            "cat {work}/build/tb/logs/loop_step.log; exit $status"],
                           r"correlator: start without lookup"),
+    # smoke with its log shown, caught only where the framer's check on its
+    # copies of the marker decision names the fault
+    "crc_marker_copy": (["sh", "-c", "tb/run_tests.sh {work}/build/tb smoke; status=$?; "
+                         "cat {work}/build/tb/logs/smoke.log; exit $status"],
+                        r"antenna_tx: CRC marker"),
     "loop_fold_batch": (["tb/run_tests.sh", "{work}/build/tb", "loop_fold_batch"], r"^FAIL loop_fold_batch"),
     "unit_fft": (["tb/unit/run_fft.sh", "{work}/build/unit"], r"^FAIL"),
     "unit_lms": (["tb/unit/run_lms.sh", "{work}/build/unit"], r"^FAIL"),

@@ -350,6 +350,27 @@ module antenna_tx
   logic [31:0] payload_term;
   logic [31:0] header_term;
 
+  // Marker copies at the CRC
+  // on_marker's one LUT sits among the frame registers, and a route from it
+  // to the CRC register's enable and back crossed the device. The CRC
+  // register and the header term therefore take the marker from registers of
+  // their own, each formed a cycle ahead from the start copies like an output
+  // gate lane, and each with its own busy term so that synthesis cannot merge
+  // them. Both equal on_marker in every cycle, which the alignment checks
+  // assert.
+  logic crc_marker;
+  logic term_marker;
+
+  always_ff @(posedge core_clk or posedge frame_rst) begin
+    if (frame_rst) begin
+      crc_marker  <= 1'b0;
+      term_marker <= 1'b0;
+    end else begin
+      crc_marker  <= !(crc_marker || crc_enable) && (pipe_sync ? pipe_zero : pipe_match);
+      term_marker <= !(term_marker || crc_enable) && (pipe_sync ? pipe_zero : pipe_match);
+    end
+  end
+
   (* keep *) logic [15:0] payload_parity [32];
   (* keep *) logic [3:0]  payload_partial [32];
   (* keep *) logic [7:0]  header_parity [32];
@@ -376,14 +397,14 @@ module antenna_tx
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < 32; j++) begin
       payload_term[j] <= ^payload_partial[j];
-      header_term[j]  <= on_marker && ^header_parity[j];
+      header_term[j]  <= term_marker && ^header_parity[j];
     end
   end
 
   always_ff @(posedge core_clk or posedge frame_rst) begin
     if (frame_rst) begin
       crc <= CRC_INIT;
-    end else if (on_marker) begin
+    end else if (crc_marker) begin
       crc <= CRC_INIT;
     end else if (crc_enable) begin
       for (int j = 0; j < 32; j++) crc[j] <= ^crc_partial[j] ^ crc_term[j];
@@ -447,11 +468,14 @@ module antenna_tx
   end
 
   always @(posedge core_clk) begin
-    // Both copies of the start decision
+    // Every copy of the start decision
     assert (on_marker == start_before_2)
       else $error("antenna_tx: marker cycle %b, start two cycles before %b", on_marker, start_before_2);
     assert (gate_marker == {GATE_LANES{on_marker}})
       else $error("antenna_tx: output gate %h, marker cycle %b", gate_marker, on_marker);
+    assert (crc_marker == on_marker && term_marker == on_marker)
+      else $error("antenna_tx: CRC marker %b, header term marker %b, marker cycle %b",
+                  crc_marker, term_marker, on_marker);
 
     if (!start && !frame_muted && !frame_disturbed && !core_rst && loading_payload)
       assert (ant_valid && ant_index == expected_index)
