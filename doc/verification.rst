@@ -2066,8 +2066,41 @@ X3, crc_marker tied low                    ``antenna_tx: CRC marker 0, header te
 On aceb2a1 a hold read from the next subband's alarm (``antenna_alarm[subband
 + 1]``) passed loop_delay_calibration. In that test every subband of antenna
 6 is held by the antenna's delay alarm, so the subband index of the hold is
-not exercised by any card test, and the LMS engine's unit vectors have no
-calibration that keeps K (section 9).
+not exercised by any card test. The LMS engine's unit vectors do exercise
+it (section 6.12).
+
+6.12 Kept K in the LMS engine's unit vectors
+--------------------------------------------
+
+The vector writer of the LMS engine's unit test counts, in every finish
+run, the subbands whose K the calibration keeps: by the antenna's delay
+alarm, by the subband's own alarm, and by the subband's own alarm where a
+neighbouring subband has none, so that its K is replaced beside the kept
+one. The vectors are refused unless each count is above zero. The
+calibrations that follow the random updates already kept K by subband
+alarms. No calibration ran while a delay alarm was set, so a case was
+added: antenna 3 is driven beyond DELAY_LIMIT until its delay alarm is
+set, all eight antennas are calibrated, every calibration entry is read,
+and the slope is then brought back until the alarm clears.
+
+With seed 1 and the default sizes the vectors have 1,626 runs, with 16
+subbands kept by the delay alarm, 97 by a subband alarm and 45 of those
+beside a replaced K. ``tb/unit/run_lms.sh`` passed with them. Two directed
+faults on the hold were planted with ``flow/plant_faults.py run --only X4
+--only X5`` and both were caught by the unit test (section 7):
+
+===============================================  ===========================================
+Bad input                                        First failure
+===============================================  ===========================================
+X4, the hold read from the next subband's alarm  table read 0x10b at vectors line 113,330
+                                                 returned 00000000 where c5a62f91 was expected
+X5, the delay alarm taken out of the hold        table read 0x133 at vectors line 10,915
+                                                 returned ceb9c662 where ce95c4de was expected
+===============================================  ===========================================
+
+X4 is caught only by the last calibration of the vectors, the one over
+corrections of the whole 18-bit range. Why the kept subbands of the earlier
+calibrations did not show it was not traced.
 
 7 Planted Faults
 ================
@@ -2148,6 +2181,10 @@ X2   adapt_path, correlator        284   lookup tied low   correlator_lookup    
      lookup
 X3   antenna_tx, CRC marker copy   369   crc_marker tied   crc_marker_copy       caught
                                          low
+X4   lms_engine, calibration hold  392   alarm of the      unit_lms              caught
+                                         next subband
+X5   lms_engine, calibration hold  392   delay alarm       unit_lms              caught
+                                         taken out
 ===  ============================  ====  ================  ====================  ==========
 
 With X1 a fold can start in the middle of a correction batch, so it latches
@@ -2283,8 +2320,9 @@ The following are not covered by any run.
   force in loop_delay_transfer_resets, and no case has a full-card reset, so
   the return of delta and the delay alarm to zero is not seen at the pins.
 * ALARM is judged only on bit 8 in loop cases. alarm_n and status LED 3 are
-  checked only at the end of a case whose model set a delay alarm, and
-  ALARM_MASK bit 8 and irq_n are not driven by a delay alarm in any test.
+  checked only at the end of a case whose model set a delay alarm.
+  ALARM_MASK bit 8 and irq_n are driven by a delay alarm in loop_delay_alarm
+  only (section 6.10).
 * Two error paths are not driven (section 10.3): a far access that ends
   before its request in reg_bus, and a payload word out of sequence during
   the sent snapshot in stats_core.
@@ -2293,7 +2331,8 @@ The following are not covered by any run.
   of that rule, loop_delay_calibration, holds every subband of antenna 6 by
   its delay alarm, so no card test holds K by a subband alarm alone, and a
   held alarm read from the wrong subband passed it (section 6.11). The LMS
-  engine's unit vectors have no calibration that keeps K. The delay alarm
+  engine's unit vectors keep K by both alarms and catch that fault (section
+  6.12), so the gap is at the pins only. The delay alarm
   right after calibrating a chain whose slope is at DELAY_LIMIT is decided
   by noise, and a calibration before the loop has settled takes the slope
   in force into K, so delta then measures from there. The tests judge these

@@ -234,6 +234,18 @@ class Vectors:
 
         self.state.alarm_summary = False
         before = self.state.correction.copy()
+        if kind == "finish":
+            # K kept through the calibration, by the antenna's delay alarm or
+            # by a subband's own alarm; a kept K beside a replaced one tells
+            # a hold taken from the wrong subband.
+            alarm = self.state.alarm[antenna]
+            for s in range(SUBBANDS):
+                if self.state.delay_alarm[antenna]:
+                    self.coverage["K kept by the delay alarm"] += 1
+                elif alarm[s]:
+                    self.coverage["K kept by a subband alarm"] += 1
+                    self.coverage["K kept beside a replaced K"] += (
+                        not alarm[(s + 1) % SUBBANDS] or not alarm[(s - 1) % SUBBANDS])
         if kind == "update":
             self.count_update(antenna, c, q, p)
         self.coverage[kind] += 1
@@ -529,6 +541,27 @@ def write_vectors(folder, seed, random_updates, delay_updates):
         vectors.read_antenna(3)
         vectors.check_registers()
 
+    emit("# calibration with a delay alarm set: the antenna keeps every K")
+    for _ in range(4):
+        c, q, p = vectors.chain_sums(sloped(3, 4.0), empty_power((6,)))
+        vectors.capture(3, c, q, p)
+        if vectors.state.delay_alarm[3]:
+            break
+    assert vectors.state.delay_alarm[3]
+    vectors.check_registers()
+    vectors.calibrate()
+    while vectors.state.calibrating:
+        head = vectors.state.calibration_queue[0]
+        c, q, p = vectors.chain_sums(sloped(head, slopes[head]), noise=0.01)
+        if vectors.capture(head, c, q, p) == "finish":
+            vectors.read_antenna(head, calibration=True)
+    vectors.check_registers()
+    for slope in (0.5, 0.5, 0.0):
+        c, q, p = vectors.chain_sums(sloped(3, slope), empty_power((0, 15)))
+        vectors.capture(3, c, q, p)
+    vectors.read_antenna(3)
+    vectors.check_registers()
+
     emit("# delay term: turns that leave the range are clamped")
     vectors.configure(delay_mu=1)
     for degrees, turn in ((19.0, 7767), (-19.0, -7767), (10.0, 15534), (0.0, -15534), (19.5, 3000)):
@@ -714,7 +747,8 @@ def write_vectors(folder, seed, random_updates, delay_updates):
               "K with a zero correction", "turned", "turned out of range", "turned within range", "pairs",
               "d = 0 with pairs", "d = 0 without pairs", "turn consumed with d = 0", "no pair", "zero pair sum",
               "slope", "delay alarm set", "delay alarm cleared", "delta at the limit",
-              "slope beyond a quarter turn"] + [f"mu {m}" for m in range(8)] + [f"delay mu {m}" for m in range(8)]
+              "slope beyond a quarter turn", "K kept by the delay alarm", "K kept by a subband alarm",
+              "K kept beside a replaced K"] + [f"mu {m}" for m in range(8)] + [f"delay mu {m}" for m in range(8)]
     missing = [name for name in needed if coverage[name] == 0]
     if missing:
         sys.exit(f"lms_vectors: no case for {', '.join(missing)}")
