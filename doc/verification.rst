@@ -2012,10 +2012,10 @@ F12, with the settle limit of 1.7°         correction transfer 0 at 2287972000 
 6.11 Registered timing paths
 ----------------------------
 
-Four paths of the full device were shortened without moving any decision by
-a cycle. The first two and the fourth carry a check in the RTL that stops
-the simulation when the new register or address and what it stands for
-differ; the third moves no register.
+Five paths of the full device were shortened without moving any decision by
+a cycle. Every one but the third carries a check in the RTL that stops the
+simulation when the new register or address and what it stands for differ;
+the third moves no register.
 
 * The correlator sets its first history address in the cycle of the slot
   lookup, whether or not the lookup starts a correlation, so that the
@@ -2038,6 +2038,17 @@ differ; the third moves no register.
   back crossed the device (0.75 ns of logic, 6.96 ns of routing, 129.58 MHz
   on core). The framer checks in every cycle that both registers equal the
   marker decision.
+* The receive framer of the layer and observation links (frame_sync) reads
+  each word's slot checks from registers decided a cycle ahead: the marker
+  and idle slots ANDed with positioned, and each lane's lock-loss count at
+  its limit (armed). Its failure decision is built in kept nets of four
+  inputs at most, and every framing register takes a kept next value that
+  a failure or hold then clears. In the synthesized card the deepest path
+  of the framer fell from 8 LUTs to 6; seed 2 of the RTL with the marker
+  copies above had put lrx at 127.99 MHz on an 8-LUT path from word_idle
+  to the position register's enable (1.84 ns of logic, 5.98 ns of routing).
+  The framer checks in every cycle that armed, the expected slots and the
+  failure equal their definitions from the old registers and word flags.
 
 ``make unit`` passed 8 of 8 and ``make tb`` 50 of 50 on aceb2a1. That
 commit registered the hold instead, with a check of the register against
@@ -2045,7 +2056,8 @@ the alarms; it grew the correlator and LMS to 9,339 Comb cells in ``make
 unit-util``, over the limit of 9,336, and 4324c06 replaced it with the
 separate input above (9,336 cells), whose runs are those of the release run
 (section 6.8). ``make tb`` passed 50 of 50 on the commit that added the
-marker copies at the CRC. Each check was seen to fail once on a bad input
+marker copies at the CRC and again on the commit that changed the receive
+framer. Each check was seen to fail once on a bad input
 in a copy of the tree, as listed below.
 
 =========================================  ===========================================================
@@ -2061,6 +2073,13 @@ the antenna's delay alarm                  loop_delay_calibration, which stopped
 X3, crc_marker tied low                    ``antenna_tx: CRC marker 0, header term marker 1, marker
                                            cycle 1`` in smoke at 5,596 ns, which stopped the
                                            simulation (section 7)
+X7, marker_expected tied low               ``frame_sync: expected slots 0 0, positioned 1 marker_slot
+                                           1 idle_slot 0`` in smoke at 10,293.609 ns, in the
+                                           observation link's framer (section 7)
+armed of every lane tied low               ``frame_sync: lane 5 armed 0, positioned 1 idle_slot 1
+                                           bad_run 3`` in link_loss_mute at 163,132.383 ns
+the odd lane of each pair left out of the  ``frame_sync: failure 0 cleared 0 against the word flags``
+lock-loss term                             in link_loss_mute at 163,132.383 ns
 =========================================  ===========================================================
 
 On aceb2a1 a hold read from the next subband's alarm (``antenna_alarm[subband
@@ -2185,6 +2204,8 @@ X4   lms_engine, calibration hold  392   alarm of the      unit_lms             
                                          next subband
 X5   lms_engine, calibration hold  392   delay alarm       unit_lms              caught
                                          taken out
+X7   frame_sync, expected marker   181   marker_expected   frame_sync_slots      caught
+     slot                                tied low
 ===  ============================  ====  ================  ====================  ==========
 
 With X1 a fold can start in the middle of a correction batch, so it latches
@@ -2202,10 +2223,13 @@ that made the change, ``flow/plant_faults.py run --only X2`` stopped the run
 at ``correlator: start without lookup``.
 ``--only ID`` runs the named faults of either table alone.
 
-X3 guards the framer's marker copies at the CRC. The check crc_marker_copy
+X3 guards the antenna framer's marker copies at the CRC. The check crc_marker_copy
 runs smoke and is caught only when the log names the framer's check; with
 X3 planted, ``flow/plant_faults.py run --only X3`` stopped the run at
 ``antenna_tx: CRC marker 0, header term marker 1, marker cycle 1``.
+X7 guards the receive framer's slot flags of the next word in the same way
+with the check frame_sync_slots, which runs smoke and is caught only on
+``frame_sync: expected slots``.
 
 8 Known Failures
 ================

@@ -118,11 +118,16 @@ CHECKS = {
     "correlator_lookup": (["sh", "-c", "tb/run_tests.sh {work}/build/tb loop_step; status=$?; "
                            "cat {work}/build/tb/logs/loop_step.log; exit $status"],
                           r"correlator: start without lookup"),
-    # smoke with its log shown, caught only where the framer's check on its
-    # copies of the marker decision names the fault
+    # smoke with its log shown, caught only where the antenna framer's check
+    # on its copies of the marker decision names the fault
     "crc_marker_copy": (["sh", "-c", "tb/run_tests.sh {work}/build/tb smoke; status=$?; "
                          "cat {work}/build/tb/logs/smoke.log; exit $status"],
                         r"antenna_tx: CRC marker"),
+    # smoke with its log shown, caught only where the receive framer's check
+    # on its slot flags of the next word names the fault
+    "frame_sync_slots": (["sh", "-c", "tb/run_tests.sh {work}/build/tb smoke; status=$?; "
+                          "cat {work}/build/tb/logs/smoke.log; exit $status"],
+                         r"frame_sync: expected slots"),
     "loop_fold_batch": (["tb/run_tests.sh", "{work}/build/tb", "loop_fold_batch"], r"^FAIL loop_fold_batch"),
     "unit_fft": (["tb/unit/run_fft.sh", "{work}/build/unit"], r"^FAIL"),
     "unit_lms": (["tb/unit/run_lms.sh", "{work}/build/unit"], r"^FAIL"),
