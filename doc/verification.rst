@@ -2012,10 +2012,11 @@ F12, with the settle limit of 1.7°         correction transfer 0 at 2287972000 
 6.11 Registered timing paths
 ----------------------------
 
-Five paths of the full device were shortened without moving any decision by
-a cycle. Every one but the third carries a check in the RTL that stops the
-simulation when the new register or address and what it stands for differ;
-the third moves no register.
+Six paths were shortened without moving any decision by a cycle, five of
+the full device and one of the LMS engine placed alone. Every one but the
+third carries a check in the RTL that stops the simulation when the new
+register or address and what it stands for differ; the third moves no
+register.
 
 * The correlator sets its first history address in the cycle of the slot
   lookup, whether or not the lookup starts a correlation, so that the
@@ -2049,6 +2050,13 @@ the third moves no register.
   to the position register's enable (1.84 ns of logic, 5.98 ns of routing).
   The framer checks in every cycle that armed, the expected slots and the
   failure equal their definitions from the old registers and word flags.
+* The calibration hold of the LMS engine reads a copy of the run antenna's
+  subband alarms and delay alarm, taken every cycle from the selection that
+  the alarm word already uses. The alarms change only in the last cycle of
+  an update run, so the copy is exact from the second cycle of a run, and
+  the engine checks that in every such cycle. The selection among the 128
+  alarm bits had put nine LUTs in front of the finish result, and the
+  engine placed alone reached 98.36 MHz against its 120 MHz aim.
 
 ``make unit`` passed 8 of 8 and ``make tb`` 50 of 50 on aceb2a1. That
 commit registered the hold instead, with a check of the register against
@@ -2080,6 +2088,9 @@ armed of every lane tied low               ``frame_sync: lane 5 armed 0, positio
                                            bad_run 3`` in link_loss_mute at 163,132.383 ns
 the odd lane of each pair left out of the  ``frame_sync: failure 0 cleared 0 against the word flags``
 lock-loss term                             in link_loss_mute at 163,132.383 ns
+X8, the LMS engine's alarm copy tied low   ``lms_engine: alarm copy 0000 0 of antenna 4, alarms 00c0
+                                           0`` in the LMS engine's unit test at 841,714.5 ns
+                                           (section 7)
 =========================================  ===========================================================
 
 On aceb2a1 a hold read from the next subband's alarm (``antenna_alarm[subband
@@ -2200,12 +2211,14 @@ X2   adapt_path, correlator        284   lookup tied low   correlator_lookup    
      lookup
 X3   antenna_tx, CRC marker copy   369   crc_marker tied   crc_marker_copy       caught
                                          low
-X4   lms_engine, calibration hold  392   alarm of the      unit_lms              caught
+X4   lms_engine, calibration hold  398   alarm of the      unit_lms              caught
                                          next subband
-X5   lms_engine, calibration hold  392   delay alarm       unit_lms              caught
+X5   lms_engine, calibration hold  398   delay alarm       unit_lms              caught
                                          taken out
 X7   frame_sync, expected marker   181   marker_expected   frame_sync_slots      caught
      slot                                tied low
+X8   lms_engine, alarm copy        524   alarm_copy tied   lms_alarm_copy        caught
+                                         low
 ===  ============================  ====  ================  ====================  ==========
 
 With X1 a fold can start in the middle of a correction batch, so it latches
@@ -2229,7 +2242,11 @@ X3 planted, ``flow/plant_faults.py run --only X3`` stopped the run at
 ``antenna_tx: CRC marker 0, header term marker 1, marker cycle 1``.
 X7 guards the receive framer's slot flags of the next word in the same way
 with the check frame_sync_slots, which runs smoke and is caught only on
-``frame_sync: expected slots``.
+``frame_sync: expected slots``. X8 guards the LMS engine's copy of the
+antenna's alarms with the check lms_alarm_copy, which runs the engine's unit
+test and is caught only on ``lms_engine: alarm copy``. X4 and X5 were
+planted again after the copy and failed with the same first failures as in
+section 6.12.
 
 8 Known Failures
 ================

@@ -131,6 +131,11 @@ CHECKS = {
     "loop_fold_batch": (["tb/run_tests.sh", "{work}/build/tb", "loop_fold_batch"], r"^FAIL loop_fold_batch"),
     "unit_fft": (["tb/unit/run_fft.sh", "{work}/build/unit"], r"^FAIL"),
     "unit_lms": (["tb/unit/run_lms.sh", "{work}/build/unit"], r"^FAIL"),
+    # the LMS unit test with its log shown, caught only where the engine's
+    # check on its copy of the antenna's alarms names the fault
+    "lms_alarm_copy": (["sh", "-c", "tb/unit/run_lms.sh {work}/build/unit; status=$?; "
+                        "cat {work}/build/unit/logs/lms_engine.log; exit $status"],
+                       r"lms_engine: alarm copy"),
     "pins": ([sys.executable, "flow/check_pins.py", "constraints/card.lpf"], r"^check_pins: "),
 }
 

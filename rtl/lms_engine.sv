@@ -385,11 +385,17 @@ module lms_engine
   // the alarm while the chain still needs more.
   // The hold goes to the finish run's result select only. It is 0 in every
   // other run, so the update arithmetic's skip decision does not wait on it.
+  // It reads a copy of the antenna's alarms taken a cycle before, because
+  // the selection among 128 alarm bits put nine LUTs in front of the result.
+  // The alarms change only in the last cycle of an update run, so from the
+  // second cycle of a run the copy is exact.
   logic [SUBBANDS-1:0] antenna_alarm;
+  logic [SUBBANDS-1:0] alarm_copy;
+  logic                delay_alarm_copy;
   logic                reference_held;
 
   assign antenna_alarm  = corr_alarm[run_antenna];
-  assign reference_held = run_kind == RUN_FINISH && (antenna_alarm[subband] || delay_alarm[run_antenna]);
+  assign reference_held = run_kind == RUN_FINISH && (alarm_copy[subband] || delay_alarm_copy);
 
   lms_subband arithmetic (
     .clk            (clk),
@@ -509,15 +515,21 @@ module lms_engine
   always_ff @(posedge clk or posedge card_rst) begin
     if (card_rst) begin
       for (int a = 0; a < ANTENNAS; a++) corr_alarm[a] <= '0;
-      delay_alarm     <= '0;
-      reference_valid <= '0;
-      reference_bank  <= '0;
-    end else if (run_last && run_kind == RUN_UPDATE) begin
-      corr_alarm[run_antenna] <= alarm_next;
-      if (delay_update) delay_alarm[run_antenna] <= slope_alarm;
-    end else if (run_last && run_kind == RUN_FINISH) begin
-      reference_valid[16*run_antenna +: 16] <= reference_valid[16*run_antenna +: 16] | updated;
-      reference_bank[run_antenna]           <= !reference_bank[run_antenna];
+      delay_alarm      <= '0;
+      reference_valid  <= '0;
+      reference_bank   <= '0;
+      alarm_copy       <= '0;
+      delay_alarm_copy <= 1'b0;
+    end else begin
+      alarm_copy       <= antenna_alarm;
+      delay_alarm_copy <= delay_alarm[run_antenna];
+      if (run_last && run_kind == RUN_UPDATE) begin
+        corr_alarm[run_antenna] <= alarm_next;
+        if (delay_update) delay_alarm[run_antenna] <= slope_alarm;
+      end else if (run_last && run_kind == RUN_FINISH) begin
+        reference_valid[16*run_antenna +: 16] <= reference_valid[16*run_antenna +: 16] | updated;
+        reference_bank[run_antenna]           <= !reference_bank[run_antenna];
+      end
     end
   end
 
@@ -528,6 +540,9 @@ module lms_engine
       $error("lms_engine: start while busy");
     if (reload_valid && running)
       $error("lms_engine: reload during a run");
+    if (running && counter != 11'd1 && (alarm_copy != antenna_alarm || delay_alarm_copy != delay_alarm[run_antenna]))
+      $error("lms_engine: alarm copy %04x %b of antenna %0d, alarms %04x %b", alarm_copy, delay_alarm_copy,
+             run_antenna, antenna_alarm, delay_alarm[run_antenna]);
   end
 `endif
 
