@@ -227,6 +227,40 @@ and 1,396 on aceb2a1, and a variant of aceb2a1 that registered the hold
 together with the run kind gave 9,358 for the unit, so a change of a few
 LUTs in the engine moves the unit across the limit. The
 9,339 of aceb2a1 and the variant were run by hand on scratch copies of the
-tree; the figure of 4324c06 is the release run's. No unit was run out of
-context for release 1.2.
+tree; the figure of 4324c06 is the release run's.
+
+The LMS engine was then run alone with ``make ooc OOC_UNITS=lms_engine``.
+With the engine of 4324c06 it missed its aim, on a path of nine LUTs from
+the run antenna's register through the selection of the alarm that keeps K
+into the finish result:
+
+::
+
+   clk-to-q 0.40  run_antenna  ...  setup arithmetic.result[30]  10.17 ns
+   2.02 ns logic, 8.15 ns routing
+
+28d9c22 takes the hold from a copy of the antenna's alarms registered a
+cycle before (Card Testbench and Test Plan, section 6.11). Its worst path is
+then the register read of the table RAM, from the EBR output through five
+LUTs of the field select:
+
+::
+
+   clk-to-q 4.26  table_ram DOB13  ...  setup table_rd_data[19]  8.60 ns
+   5.16 ns logic, 3.44 ns routing
+
+========  ============  ===========  ======  ==========  ==========  ===========
+Commit    TRELLIS_COMB  TRELLIS_FF   DP16KD  MULT18X18D  Fmax (MHz)  Unit Comb
+========  ============  ===========  ======  ==========  ==========  ===========
+9cf5215   7,531         3,020        2       4           128.70      9,313
+4324c06   7,631         3,020        2       4           98.36       9,336
+28d9c22   7,611         3,037        2       4           123.40      9,333
+========  ============  ===========  ======  ==========  ==========  ===========
+
+The unit column is the correlator and LMS of ``make unit-util`` against the
+limit of 9,336. The runs of 4324c06 and 28d9c22 were made on the working
+tree with the engine of that commit, the unit figure of 28d9c22 in a build
+folder of its own. A first form of the copy, taken at the start of a run
+from the selection by the incoming antenna, reached 116.24 MHz and gave
+9,361 for the unit, over the limit, and was not kept.
 
