@@ -89,8 +89,9 @@ CONFIG_ACTIONS = ("calibrate", "lms_enable", "control_rmw", "mu", "p_threshold",
 # correction_pair is two read frames, so both hold the bus past their start.
 SPI_EXTRA_PS = {"control_rmw": TIMING["read_frame_ps"] + TIMING["write_frame_ps"],
                 "correction_pair": TIMING["read_frame_ps"]}
-MODEL_ACTIONS = ("frontend_step", "frontend_delay", "dpd", "obs_crc", "empty_subbands",
-                 "obs_latency", "obs_link_stop")
+MODEL_ACTIONS = ("frontend_step", "frontend_subband_step", "frontend_delay", "dpd", "obs_crc",
+                 "empty_subbands", "obs_latency", "obs_link_stop")
+STEP_ACTIONS = ("frontend_step", "frontend_subband_step", "frontend_delay")
 DELAY_ACTIONS = ("delay_mu", "frontend_delay")
 TRANSFER_ACTIONS = ("transfer_reset",)
 TIMING_ACTIONS = ("sync_shift",)
@@ -298,13 +299,12 @@ def parse_events(events, timeline, frames):
         if frame >= frames:
             raise LoopError(f"{what}: frame beyond the case")
 
-        counts = {"calibrate": 0, "obs_crc": 0, "frontend_step": 3, "frontend_delay": 2,
-                  "transfer_reset": 3, "spi_write": 2}
+        counts = {"calibrate": 0, "obs_crc": 0, "frontend_step": 3, "frontend_subband_step": 4,
+                  "frontend_delay": 2, "transfer_reset": 3, "spi_write": 2}
         expected = counts.get(action, 1)
         if len(args) != expected:
             raise LoopError(f"{what}: {action} takes {expected} arguments")
-        if action in ("obs_latency", "dpd", "obs_crc", "empty_subbands", "frontend_step",
-                      "frontend_delay") and word:
+        if action in ("obs_latency", "dpd", "obs_crc", "empty_subbands") + STEP_ACTIONS and word:
             raise LoopError(f"{what}: {action} acts on whole symbols, so its word must be 0")
 
         if action in ("lms_enable", "control_rmw", "dpd"):
@@ -354,6 +354,14 @@ def parse_events(events, timeline, frames):
             if not 0 <= antenna < adaptation.ANTENNAS:
                 raise LoopError(f"{what}: antenna must be 0 to 7")
             args = [antenna, _real(args[1], what), _real(args[2], what)]
+        elif action == "frontend_subband_step":
+            antenna = _number(args[0], what)
+            subband = _number(args[1], what)
+            if not 0 <= antenna < adaptation.ANTENNAS:
+                raise LoopError(f"{what}: antenna must be 0 to 7")
+            if not 0 <= subband < adaptation.SUBBANDS:
+                raise LoopError(f"{what}: subband must be 0 to 15")
+            args = [antenna, subband, _real(args[2], what), _real(args[3], what)]
         elif action == "frontend_delay":
             antenna = _number(args[0], what)
             if not 0 <= antenna < adaptation.ANTENNAS:
@@ -464,7 +472,7 @@ class ClosedLoop:
                 self.dpd[event.frame:] = bool(event.args[0])
             elif event.action == "obs_crc":
                 self.crc_fault[event.frame] = True
-            elif event.action in ("frontend_step", "frontend_delay"):
+            elif event.action in STEP_ACTIONS:
                 self.steps.setdefault(event.frame, []).append((event.action, event.args))
 
         rng = np.random.default_rng([seed, RNG_LOOP])
@@ -883,6 +891,8 @@ class ClosedLoop:
             self.step_reference.setdefault(antenna, (n, before))
             if action == "frontend_step":
                 self.frontend.step(*args)
+            elif action == "frontend_subband_step":
+                self.frontend.step(antenna, args[2], args[3], subbands=args[1])
             else:
                 self.frontend.delay_step(*args)
         time_us = n * self.timeline.symbol_ps / 1e6

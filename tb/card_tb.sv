@@ -2156,7 +2156,8 @@ module card_tb;
   // The model's events that the testbench only has to recognize, because
   // their effect is already in the vectors.
   function automatic bit model_only_action(string action);
-    return action inside {"obs_latency", "frontend_step", "frontend_delay", "dpd", "obs_crc", "empty_subbands"};
+    return action inside {"obs_latency", "frontend_step", "frontend_subband_step", "frontend_delay", "dpd", "obs_crc",
+                          "empty_subbands"};
   endfunction
 
   // ---------------------------------------------------------------- model outcomes

@@ -522,3 +522,32 @@ def test_turned_corrections_out_of_range_are_caught(monkeypatch):
     monkeypatch.setattr(adaptation, "turn_subband", unclamped)
     with pytest.raises(LoopError, match="outside the clamp's range"):
         _run(_scenario("loop_delay_limit"))
+
+
+# ---------------------------------------------------------------- subband step
+
+def test_subband_step_moves_one_subband_of_one_chain():
+    base = _run(PLAIN)
+    stepped = _run(_with_events(PLAIN, (30, 0, "frontend_subband_step", 1, 3, "2.0", "25.0")))
+    ratio = stepped.frontend.chain / base.frontend.chain
+    wanted = np.ones((8, 16), dtype=complex)
+    wanted[1, 3] = 10 ** (2.0 / 20) * np.exp(1j * np.radians(25.0))
+    assert np.allclose(ratio, wanted)
+
+    # only the observations of antenna 1 from the step on change
+    changed = {n for n in base.obs_words if base.obs_words[n] != stepped.obs_words[n]}
+    assert changed and all(n % 8 == 1 and n >= 30 for n in changed)
+
+
+@pytest.mark.parametrize("event, message", [
+    ((50, 0, "frontend_subband_step", 1, 3, "1.0"), "takes 4 arguments"),
+    ((50, 0, "frontend_subband_step", 8, 3, "1.0", "5.0"), "antenna must be 0 to 7"),
+    ((50, 0, "frontend_subband_step", 1, 16, "1.0", "5.0"), "subband must be 0 to 15"),
+    ((50, 0, "frontend_subband_step", 1, "x", "1.0", "5.0"), "is not an integer"),
+    ((50, 0, "frontend_subband_step", 1, 3, "1.0", "soon"), "is not a number"),
+    ((50, 3, "frontend_subband_step", 1, 3, "1.0", "5.0"), "word must be 0"),
+])
+def test_bad_subband_steps_are_refused(event, message):
+    with pytest.raises(LoopError, match=message):
+        _run(_with_events(PLAIN, event))
+
