@@ -1271,7 +1271,7 @@ class ClosedLoop:
 
 # ---------------------------------------------------------------- expectations
 
-EXPECT_KEYS = {"calibrated", "converged", "alarm_antennas", "static_error", "held",
+EXPECT_KEYS = {"calibrated", "converged", "alarm_antennas", "alarm_subbands", "static_error", "held",
                "written_in_update", "delay_alarm_antennas", "delay_ns", "in_range"}
 
 
@@ -1294,6 +1294,11 @@ def check_expectations(loop, expect):
         seen = {a for a in range(adaptation.ANTENNAS) if published.alarm[a].any()}
         if seen != wanted:
             raise LoopError(f"alarms at the end on antennas {sorted(seen)}, expected {sorted(wanted)}")
+    for antenna, subbands in expect.get("alarm_subbands", []):
+        seen = np.flatnonzero(published.alarm[antenna]).tolist()
+        if seen != sorted(subbands):
+            raise LoopError(f"alarms of antenna {antenna} at the end on subbands {seen}, expected "
+                            f"{sorted(subbands)}")
     for action in expect.get("written_in_update", []):
         arrivals = [(event, now, running) for event, now, running in loop.arrivals
                     if event.action == action]

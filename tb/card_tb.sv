@@ -3320,9 +3320,15 @@ module card_tb;
   // subband takes the new K. The model's registers are judged, and then the
   // card's own reads after the calibration: each CALIBRATION read of a kept
   // entry and each CORR_ALARM read of the antenna.
-  function automatic void check_calibration_kept(bit judge);
+  // With least_alone of 0 or more, no entry may be kept by a delay alarm, and
+  // at least least_alone entries must be kept by their own alarm between two
+  // replaced ones. Subbands 15 and 0 count as neighbours, so that a hold
+  // whose subband index wraps is caught too.
+  function automatic void check_calibration_kept(bit judge, int least_alone);
     RegisterTimeline status = timelines[int'(REG_LMS_STATUS)];
     int kept = 0;
+    int kept_by_delay = 0;
+    int kept_alone = 0;
     int replaced = 0;
     int unchanged = 0;
     int entry_reads = 0;
@@ -3351,7 +3357,12 @@ module card_tb;
           logic [31:0] old_entry = timelines[address].at(from);
           logic [31:0] new_entry = timelines[address].at(ending);
           if (alarms[s] || (alarms & CORR_ALARM_DELAY) != 0) begin
+            int below = (s + SUBBANDS - 1) % SUBBANDS;
+            int above = (s + 1) % SUBBANDS;
             kept++;
+            if ((alarms & CORR_ALARM_DELAY) != 0) kept_by_delay++;
+            else if (!alarms[below] && !alarms[above] && !subband_empty(outcomes[k].symbol, below)
+                     && !subband_empty(outcomes[k].symbol, above)) kept_alone++;
             reason = alarms[s] ? "its alarm" : "the delay alarm";
             $display("calibration: antenna %0d subband %0d keeps K for %s, %08x before the calibration, %08x after it", a, s, reason,
                      old_entry, new_entry);
@@ -3393,7 +3404,14 @@ module card_tb;
     end
     $display("calibration: %0d entries kept for a set alarm, %0d read back after the calibration, %0d CORR_ALARM reads after it, %0d entries replaced of which %0d unchanged",
              kept, entry_reads, alarm_reads, replaced, unchanged);
+    $display("calibration: %0d entries kept with a delay alarm set, %0d by their own alarm between two replaced entries",
+             kept_by_delay, kept_alone);
     if (!judge) return;
+    if (least_alone >= 0 && kept_by_delay > 0)
+      fail($sformatf("%0d CALIBRATION entries kept with a delay alarm set, none expected", kept_by_delay));
+    if (least_alone >= 0 && kept_alone < least_alone)
+      fail($sformatf("%0d CALIBRATION entries kept by their own alarm between two replaced entries, at least %0d expected",
+                     kept_alone, least_alone));
     if (kept == 0 || entry_reads == 0 || alarm_reads == 0)
       fail("calibration kept check without an entry kept for a set alarm and read back after the calibration");
     if (unchanged > 0)
@@ -3405,6 +3423,7 @@ module card_tb;
     int least;
     int first;
     int alarms;
+    int alone;
     bit has_empty = 1'b0;
     bit has_delay = 1'b0;
     foreach (events[i]) begin
@@ -3419,7 +3438,8 @@ module card_tb;
     if (has_delay || $test$plusargs("settle_deg")) check_settle(real_plusarg("settle_deg", 0.0));
     check_step(real_plusarg("step_deg", 0.0), $value$plusargs("step_from=%d", first) ? first : 0);
     if ($value$plusargs("update_stride=%d", stride)) check_rotation(stride);
-    check_calibration_kept($test$plusargs("calibration_kept"));
+    check_calibration_kept($test$plusargs("calibration_kept"),
+                           $value$plusargs("calibration_kept_alone=%d", alone) ? alone : -1);
     check_irq($test$plusargs("irq_states"));
   endfunction
 

@@ -551,3 +551,41 @@ def test_bad_subband_steps_are_refused(event, message):
     with pytest.raises(LoopError, match=message):
         _run(_with_events(PLAIN, event))
 
+
+# ---------------------------------------------------------------- calibration kept by subband alarms
+
+ALARMED = {2: [5, 15], 5: [0, 9]}
+
+
+def test_calibration_keeps_k_of_alarmed_subbands():
+    # build_loop checks the case's own expectation that exactly these
+    # subband alarms are set at the end
+    loop = _run(_scenario("loop_calibration_alarm"))
+    history = _register_history_from(loop)
+    second = [t for t, v in history[closed_loop.REG_LMS_STATUS] if v == 1][-1]
+    for antenna, subbands in ALARMED.items():
+        for s in range(16):
+            address = closed_loop.REG_CALIBRATION + 16 * antenna + s
+            before = _value_at_list(history[address], second)
+            after = _value_at_list(history[address], 10 ** 15)
+            assert (before == after) == (s in subbands), (antenna, s)
+    assert not loop.published.delay_alarm.any()
+    with pytest.raises(LoopError, match=r"antenna 2 at the end on subbands \[5, 15\], expected \[5\]"):
+        closed_loop.check_expectations(loop, {"alarm_subbands": [[2, [5]]]})
+
+
+def test_calibration_alarm_case_fails_on_a_hold_from_the_next_subband(monkeypatch):
+    # the hold judged on the alarm of subband s + 1, as a 4-bit index
+    original = adaptation.Adaptation._calibration_capture
+
+    def next_subband(self, c, q, loaded):
+        alarm = self.alarm.copy()
+        self.alarm[:] = np.roll(alarm, -1, axis=1)
+        try:
+            original(self, c, q, loaded)
+        finally:
+            self.alarm[:] = alarm
+
+    monkeypatch.setattr(adaptation.Adaptation, "_calibration_capture", next_subband)
+    with pytest.raises(LoopError, match="alarms at the end on antennas"):
+        _run(_scenario("loop_calibration_alarm"))
