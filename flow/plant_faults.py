@@ -124,6 +124,8 @@ CHECKS = {
                          "cat {work}/build/tb/logs/smoke.log; exit $status"],
                         r"antenna_tx: CRC marker"),
     "loop_fold_batch": (["tb/run_tests.sh", "{work}/build/tb", "loop_fold_batch"], r"^FAIL loop_fold_batch"),
+    "loop_calibration_alarm": (["tb/run_tests.sh", "{work}/build/tb", "loop_calibration_alarm"],
+                               r"^FAIL loop_calibration_alarm"),
     "unit_fft": (["tb/unit/run_fft.sh", "{work}/build/unit"], r"^FAIL"),
     "unit_lms": (["tb/unit/run_lms.sh", "{work}/build/unit"], r"^FAIL"),
     "pins": ([sys.executable, "flow/check_pins.py", "constraints/card.lpf"], r"^check_pins: "),
