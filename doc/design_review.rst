@@ -406,9 +406,10 @@ V12  The LVCMOS pads without a PULLMODE in the     Low       The hand-off asks t
      spi_miso.                                               1.0.
 D7   A calibration in service took K from the      Serious   A calibration keeps K of every subband whose  7.3.3,      loop_delay_calibration             pass, ab82810
      corrections in force, so a subband at the               alarm is set, and of every subband of an      7.7.3       (calibration kept check, which
-     clamp, still needing more than 20°, lost its            antenna whose delay alarm is set, so the                  fails on the release 1.1 rule);
-     alarm at the next update (antenna 6 of                  need is still measured and the alarm stays.               model tests
-     loop_delay_calibration).
+     clamp, still needing more than 20°, lost its            antenna whose delay alarm is set, so the                  fails on the release 1.1 rule),
+     alarm at the next update (antenna 6 of                  need is still measured and the alarm stays.               loop_calibration_alarm (fails
+     loop_delay_calibration).                                                                                          with the hold from the next
+                                                                                                                       subband, X6); model tests
 D8   Each turn of a subband that is not updated    Serious   A turn applies T with bit 0 set and carries   7.7.4       loop study, long-empty bench with  pass, f65a6c3
      left a mean error of a quarter unit of angle            the rest, which cancels the half unit left                subbands 0 and 15 and with 7 and
      (0.09° per 1,000 turns) and 1.3 ppm of                  by the rotation, and x0 of a turn is                      8 empty, and the turn chains;

@@ -342,11 +342,17 @@ its free-running frames of section 1.1 without wander.
 ~~~~~~~~~~~~
 
 The events of a loop case act on the pins and the registers as listed below.
-The model's other events (``frontend_step``, ``frontend_delay``, ``dpd``,
-``obs_crc``, ``empty_subbands`` and ``obs_latency``) are already in the
-vectors, and any other name fails the test. ``frontend_delay <a> <ns>`` adds
-ns to the delay of chain a, and ``empty_subbands`` names the subbands that
-carry zeros from its frame on, or ``none``.
+The model's other events (``frontend_step``, ``frontend_subband_step``,
+``frontend_delay``, ``dpd``, ``obs_crc``, ``empty_subbands`` and
+``obs_latency``) are already in the vectors, and any other name fails the
+test. ``frontend_step <a> <dB> <deg>`` steps the gain and phase of chain a in
+every subband, and ``frontend_subband_step <a> <s> <dB> <deg>`` in subband s
+alone (0 to 15), so that one subband can be taken beyond the correction range
+while its neighbours stay in it. ``frontend_delay <a> <ns>`` adds ns to the
+delay of chain a, and ``empty_subbands`` names the subbands that carry zeros
+from its frame on, or ``none``. The model refuses a step or delay event with
+the wrong number of arguments, an antenna or subband out of range, a value
+that is not a number or a word other than 0.
 
 ====================  ==========================================================
 Action                Effect
@@ -614,16 +620,21 @@ limit               +min_at_limit=n      At least n corrections are left beyond 
                                          updates.
 calibration alarms  +calibration_delay   The delay alarms, one bit per antenna, are h at the
                     _alarms=h            start of every calibration after the first.
-calibration kept    +calibration_kept    When a calibration forms K of an antenna, every
-                                         subband whose CORR_ALARM bit is set, and every
-                                         subband when its delay alarm is set, keeps its
+calibration kept    +calibration_kept,   When a calibration forms K of an antenna, every
+                    +calibration_kept    subband whose CORR_ALARM bit is set, and every
+                    _alone=n             subband when its delay alarm is set, keeps its
                                          CALIBRATION entry in registers.txt and in every read
                                          of the entry after the calibration. Those CORR_ALARM
                                          bits stay set in every later update of the antenna
                                          and in every CORR_ALARM read of it after the
                                          calibration. Every other subband that is loaded
                                          takes a new entry. At least one kept entry and one
-                                         CORR_ALARM read must be judged.
+                                         CORR_ALARM read must be judged. With n, no entry may
+                                         be kept by a delay alarm, and at least n entries must
+                                         be kept by their own alarm while the subbands on both
+                                         sides take a new entry. Subbands 15 and 0 count as
+                                         neighbours, so that a hold whose subband index wraps
+                                         is caught too.
 interrupt           +irq_states          In every case that publishes ALARM, every 500 ns
                                          outside 2 µs of a change of bit 8 in registers.txt
                                          and outside an ALARM_MASK write, and while the mask
@@ -662,6 +673,10 @@ loop_delay_calibration      step 1.5° from symbol 780,      the loop has settle
                                                             of subbands 1 and 14 are set when its K is
                                                             formed, and the case reads its 16 entries
                                                             before the calibration
+loop_calibration_alarm      step 1.5° from symbol 780,      as for loop_delay_calibration. The case steps
+                            calibration kept, 4 kept        subbands 5 and 15 of antenna 2 and 0 and 9 of
+                            alone                           antenna 5 beyond the range with the delay term
+                                                            off, and each has both neighbours in range
 loop_delay_alarm            interrupt states                the case sets bit 8 with the mask clear, unmasks
                                                             it, clears it and sets it again
 loop_updates_rotate         stride 5                        an update of 1,600 dsp cycles takes one capture
@@ -1081,144 +1096,150 @@ passes only if the check names such a correction.
 The tests are listed below with their status on commit 30074bc (section 6).
 The tests added later have the status of the commit named in their row.
 
-=====================  ===========================  ============================  =========  ===========  ============
-Test                   Drives                       Checks                        Section    Findings     Status
-=====================  ===========================  ============================  =========  ===========  ============
-smoke                  24 frames, set 0, then set   payload bit for bit on both   3, 4.4,    \-           pass
-                       1 (saturating) committed at  sets, latency                 5.2
-                       frame 12
-latency_resets         10 full-card and 10 core     latency within 50 ps after    4.4, 8,    R4, S5, S8   pass
-                       resets, random release,      every restart, muted until
-                       each card reset followed by  the host commit, payload
-                       a host commit
-link_loss_mute         clock stop, 2-bit lane       flag and zero payload after   3.4, 3.5,  \-           pass
-                       skew, missing marker, bad    the loss, relink, latency     4.2, 5.3
-                       CRC
-spi_weights_commit     24 staging entries over      swap on one frame for all     8, 10.1    S4           pass
-                       SPI, commit, refused write   antennas, A2, read-back
-commit_phase_sweep     24 commits spread over the   no mixed beam, commit order   8          R6           pass
-                       symbol against the fold
-domain_resets          each domain reset alone,     latency, payload, settings    9.2        R2, R3, S1,  pass
-                       then ctrl and core,          kept, read in the first ctrl             S5, S7, S13
-                       release offset 200, mu 5,    cycle after each reset
-                       P threshold 2^18
-spi_timing             reads from every domain at   setup and hold at the         10.1,      R9           pass
-                       6.25 MHz, offset write       master, values                10.2
-clock_stop_access      layer clock stopped for      A1 while stopped, A0 after    9.2        S2           pass
-                       1,500 words, lrx reads       relink
-release_offset_write   RELEASE_OFFSET 160 to 200,   whole subcarriers or zero,    4.2        S6           pass
-                       200 to 130 and 130 to 160    one frame lost at most, one
-                       while frames flow            marker gap, latency moved by
-                                                    the change, then bit for bit
-commit_while_pending   three COMMIT writes while    A2, committed set unchanged,  8, 10.1    S10          pass
-                       commit pending, after        one fold and one swap per
-                       commits of sets 1 and 0      accepted commit
-ctrl_reset_in_copy     ctrl reset at entry 454 of   commit pending clears,        8, 9.2     S11          pass
-                       the staging copy, then a     COMMIT bit 3, staging entry
-                       two-entry update of          1,023, payload of the
-                       antenna 1                    partial update on all
-                                                    antennas
-bank_flag              commits of the same set and  bank flag against the swaps   5.2, 8     S12          pass
-                       of a changed set, a core     and the payload set
-                       reset
-tb_selfcheck           smoke vectors with one       the smoke checks name the     \-         \-           pass
-                       expected word changed        changed word
-loop_step              calibration, LMS on, a 1     every frame and transfer bit  7          R1           pass
-                       dB, 10° step on antenna 2,   for bit, registers,
-                       1,600 frames                 convergence as the model
-loop_calibration       calibration through a 6 ns   no alarm, static error        7.3.3      R1           pass
-                       observation delay and        within the model's figures
-                       ripple, then LMS with no
-                       step
-loop_recalibration     steps of -1.4 dB, -18° and   every frame and transfer bit  7.3.3      S19          pass
-                       +1.4 dB, +18° that the loop  for bit, no alarm, every
-                       follows, a second            correction within 0.15 dB
-                       calibration with LMS on,     and 0.85° of its value at
-                       1,760 frames                 the second calibration
-loop_empty_subbands    -2 dB on antenna 4,          corrections and alarms kept   7.3.5      R5           pass
-                       subbands 2, 7 and 13 then    while not updated
-                       empty, the step undone
-loop_late_return       return latency grown to      recheck and slot discards     7.5        R7           pass
-                       12.33 µs and to 14 µs        counted, no update
-loop_clamp             antenna 2 at -1.4 dB, -10°   clamp, CORR_ALARM, no         7.4        S3           pass
-                       turned to +10°, antenna 5    trapped loop
-                       stepped by 2 dB, mu 1/2
-loop_freeze            DPD flag, six bad CRCs, an   no correction change, frames  7.5        \-           pass
-                       observation clock stop       unchanged, resume on the
-                                                    first clean capture
-loop_resets            orx and dsp resets in mid-   reload, first-cycle access,   7.6, 9.2   R2, R3, S9,  pass
-                       capture and mid-update,      table kept in core, muted                S16, S24
-                       core reset in mid-fold       frames not correlated
-loop_registers         calibration, a               calibration end and updates   7.6, 10.2  S20, S21,    pass
-                       read-modify-write of         as the model, LMS_STATUS,                S22
-                       CONTROL that sets LMS        the pair one value of the
-                       enable in it, MU 3 to 1,     entry, every frame and
-                       P_THRESHOLD to 2^32 - 1 and  transfer bit for bit
-                       LMS disabled during
-                       updates, a correction pair
-                       read across an update
-loop_transfer_resets   20 dsp and 20 core resets,   every frame and transfer bit  7.6, 8,    S17          pass
-                       0 to 280 ns after a          for bit, handshake order,     9.2
-                       correction request, 1,126    every phase hit by each
-                       frames (section 3.2.7)       domain, the three tables
-                                                    agree
-loop_fold_batch        loop_updates_rotate case,    every frame and transfer bit  8          \-           pass
-                       a fold request forced into   for bit, no fold start with               (section
-                       each of the 22 cycles of     corr_busy high, every cycle               6.10)
-                       corr_busy in turn (section   hit
-                       3.2.10)
-loop_offset_change     sync_in moved 25 cycles,     every frame and transfer bit  4.1, 4.2,  \-           pass
-                       then RELEASE_OFFSET 160 to   for bit, 22 updates after     7.5
-                       185, while the loop adapts   the write, marker gaps
-sync_reload            sync_in moved by -177, +177  marker gaps, payload bit for  4.1, 5.2   F4           pass
-                       and -176 ref_clk periods,    bit after each reload,
-                       release offset 275           SYNC_ERR
-first_cycle_spi        a read timed over SPI to     bus request in that cycle,    9.2        R2           pass
-                       the first ctrl cycle after   A1 or A0 with zero
-                       a core start
-core_phase_alarm       every core start on the      ALARM bit 7 after the eighth  9.1, 10.2  S14          pass
-                       wrong tx edge, then          try, irq_n, alarm_n,
-                       released                     retries, host clear
-core_start_skew        4 ns launch 2 ns late at     two failed tries, start on    9.1        R4           pass,
-                       the ECLKSYNCB, stop path     the 2 ns launch in phase,                             066e2ab
-                       1 ns                         no alarm, payload bit for
-                                                    bit
-core_clock_loss        ref_clk stopped for 2 and    tables back to unity          7.6, 9.2   S18          pass
-                       16 µs with corrections away  together, payload, latency,
-                       from unity (section 3.3.6)   muted until the commit
-statistics             760 frames, STAT_SYMBOLS 2,  SENT_POWER, SATURATED,        10.3       \-           pass
-                       a saturating set, a layer    SYMBOLS_SENT and _MUTED,
-                       clock stop, the snapshot     CAPTURES, OBS_POWER, both
-                       armed                        snapshots bit for bit
-stats_selfcheck        statistics vectors with one  the check names the changed   \-         \-           pass
-                       saturation count changed     count
-release_offset_modulo  RELEASE_OFFSET 2,660, 4,095  taken modulo 500: latency     4.2        \-           pass
-                       and 1,160 while frames flow  moved by 0, -65 and +65
-                                                    cycles, lead, read-back
-clock_stop_in_read     layer clock stopped in the   8'hA1 and zero data, one      9.2        \-           pass
-                       handshake of an lrx read     withdrawal, A0 after relink
-calibrate_in_reset     calibrate written by force   8'hA1, CONTROL[1] reads 0     9.2        \-           pass
-                       on the register bus during   then and over SPI later
-                       a dsp reset
-loop_fold_saturation   full-scale random host       fold saturated both ways,     7.4, 8     \-           pass
-                       weights, antenna 5 loses     every frame and transfer bit
-                       2 dB and is clamped at       for bit, CORR_ALARM
-                       +1.5 dB, 820 frames
-layer_skew_limit       layer lane 11 at 12 UI in    relink and payload bit for    3.4, 5.3   \-           pass on
-                       mid-stream, then 16 UI for   bit at 12 UI; at 16 UI link                           adf4340
-                       12 symbols, then 12 UI       down, realigns, ALARM bit 0,
-                                                    every frame muted
-obs_skew_limit         observation lane 3 at 12     relink at 12 UI; at 16 UI     6.2, 7.5   \-           pass on
-                       UI, then 16 UI for 12        link down, realigns, ALARM                            adf4340
-                       symbols, then 12 UI          bit 4, antenna payload bit
-                                                    for bit throughout
-skew_selfcheck         skew_over at 12 UI, inside   the skew checks report the    \-         \-           pass on
-                       the deskew range             link up                                               adf4340
-loop_step_full         full-size frames, 80 µs      as loop_step, convergence     7          R1           pass,
-                       return latency, step on      criterion met                                         outside CI
-                       antenna 2, 700 frames,
-                       outside CI
-=====================  ===========================  ============================  =========  ===========  ============
+======================  ===========================  ============================  =========  ===========  ============
+Test                    Drives                       Checks                        Section    Findings     Status
+======================  ===========================  ============================  =========  ===========  ============
+smoke                   24 frames, set 0, then set   payload bit for bit on both   3, 4.4,    \-           pass
+                        1 (saturating) committed at  sets, latency                 5.2
+                        frame 12
+latency_resets          10 full-card and 10 core     latency within 50 ps after    4.4, 8,    R4, S5, S8   pass
+                        resets, random release,      every restart, muted until
+                        each card reset followed by  the host commit, payload
+                        a host commit
+link_loss_mute          clock stop, 2-bit lane       flag and zero payload after   3.4, 3.5,  \-           pass
+                        skew, missing marker, bad    the loss, relink, latency     4.2, 5.3
+                        CRC
+spi_weights_commit      24 staging entries over      swap on one frame for all     8, 10.1    S4           pass
+                        SPI, commit, refused write   antennas, A2, read-back
+commit_phase_sweep      24 commits spread over the   no mixed beam, commit order   8          R6           pass
+                        symbol against the fold
+domain_resets           each domain reset alone,     latency, payload, settings    9.2        R2, R3, S1,  pass
+                        then ctrl and core,          kept, read in the first ctrl             S5, S7, S13
+                        release offset 200, mu 5,    cycle after each reset
+                        P threshold 2^18
+spi_timing              reads from every domain at   setup and hold at the         10.1,      R9           pass
+                        6.25 MHz, offset write       master, values                10.2
+clock_stop_access       layer clock stopped for      A1 while stopped, A0 after    9.2        S2           pass
+                        1,500 words, lrx reads       relink
+release_offset_write    RELEASE_OFFSET 160 to 200,   whole subcarriers or zero,    4.2        S6           pass
+                        200 to 130 and 130 to 160    one frame lost at most, one
+                        while frames flow            marker gap, latency moved by
+                                                     the change, then bit for bit
+commit_while_pending    three COMMIT writes while    A2, committed set unchanged,  8, 10.1    S10          pass
+                        commit pending, after        one fold and one swap per
+                        commits of sets 1 and 0      accepted commit
+ctrl_reset_in_copy      ctrl reset at entry 454 of   commit pending clears,        8, 9.2     S11          pass
+                        the staging copy, then a     COMMIT bit 3, staging entry
+                        two-entry update of          1,023, payload of the
+                        antenna 1                    partial update on all
+                                                     antennas
+bank_flag               commits of the same set and  bank flag against the swaps   5.2, 8     S12          pass
+                        of a changed set, a core     and the payload set
+                        reset
+tb_selfcheck            smoke vectors with one       the smoke checks name the     \-         \-           pass
+                        expected word changed        changed word
+loop_step               calibration, LMS on, a 1     every frame and transfer bit  7          R1           pass
+                        dB, 10° step on antenna 2,   for bit, registers,
+                        1,600 frames                 convergence as the model
+loop_calibration        calibration through a 6 ns   no alarm, static error        7.3.3      R1           pass
+                        observation delay and        within the model's figures
+                        ripple, then LMS with no
+                        step
+loop_recalibration      steps of -1.4 dB, -18° and   every frame and transfer bit  7.3.3      S19          pass
+                        +1.4 dB, +18° that the loop  for bit, no alarm, every
+                        follows, a second            correction within 0.15 dB
+                        calibration with LMS on,     and 0.85° of its value at
+                        1,760 frames                 the second calibration
+loop_calibration_alarm  subbands 5 and 15 of         every frame and transfer bit  7.3.3      D7           pass
+                        antenna 2 and 0 and 9 of     for bit, the four alarmed                              (section
+                        antenna 5 beyond the range,  subbands keep K with both                              6.13)
+                        their 32 entries read, a     neighbours replaced, their
+                        second calibration with LMS  alarms still set, no delay
+                        on, 1,480 frames             alarm
+loop_empty_subbands     -2 dB on antenna 4,          corrections and alarms kept   7.3.5      R5           pass
+                        subbands 2, 7 and 13 then    while not updated
+                        empty, the step undone
+loop_late_return        return latency grown to      recheck and slot discards     7.5        R7           pass
+                        12.33 µs and to 14 µs        counted, no update
+loop_clamp              antenna 2 at -1.4 dB, -10°   clamp, CORR_ALARM, no         7.4        S3           pass
+                        turned to +10°, antenna 5    trapped loop
+                        stepped by 2 dB, mu 1/2
+loop_freeze             DPD flag, six bad CRCs, an   no correction change, frames  7.5        \-           pass
+                        observation clock stop       unchanged, resume on the
+                                                     first clean capture
+loop_resets             orx and dsp resets in mid-   reload, first-cycle access,   7.6, 9.2   R2, R3, S9,  pass
+                        capture and mid-update,      table kept in core, muted                S16, S24
+                        core reset in mid-fold       frames not correlated
+loop_registers          calibration, a               calibration end and updates   7.6, 10.2  S20, S21,    pass
+                        read-modify-write of         as the model, LMS_STATUS,                S22
+                        CONTROL that sets LMS        the pair one value of the
+                        enable in it, MU 3 to 1,     entry, every frame and
+                        P_THRESHOLD to 2^32 - 1 and  transfer bit for bit
+                        LMS disabled during
+                        updates, a correction pair
+                        read across an update
+loop_transfer_resets    20 dsp and 20 core resets,   every frame and transfer bit  7.6, 8,    S17          pass
+                        0 to 280 ns after a          for bit, handshake order,     9.2
+                        correction request, 1,126    every phase hit by each
+                        frames (section 3.2.7)       domain, the three tables
+                                                     agree
+loop_fold_batch         loop_updates_rotate case,    every frame and transfer bit  8          \-           pass
+                        a fold request forced into   for bit, no fold start with               (section
+                        each of the 22 cycles of     corr_busy high, every cycle               6.10)
+                        corr_busy in turn (section   hit
+                        3.2.10)
+loop_offset_change      sync_in moved 25 cycles,     every frame and transfer bit  4.1, 4.2,  \-           pass
+                        then RELEASE_OFFSET 160 to   for bit, 22 updates after     7.5
+                        185, while the loop adapts   the write, marker gaps
+sync_reload             sync_in moved by -177, +177  marker gaps, payload bit for  4.1, 5.2   F4           pass
+                        and -176 ref_clk periods,    bit after each reload,
+                        release offset 275           SYNC_ERR
+first_cycle_spi         a read timed over SPI to     bus request in that cycle,    9.2        R2           pass
+                        the first ctrl cycle after   A1 or A0 with zero
+                        a core start
+core_phase_alarm        every core start on the      ALARM bit 7 after the eighth  9.1, 10.2  S14          pass
+                        wrong tx edge, then          try, irq_n, alarm_n,
+                        released                     retries, host clear
+core_start_skew         4 ns launch 2 ns late at     two failed tries, start on    9.1        R4           pass,
+                        the ECLKSYNCB, stop path     the 2 ns launch in phase,                             066e2ab
+                        1 ns                         no alarm, payload bit for
+                                                     bit
+core_clock_loss         ref_clk stopped for 2 and    tables back to unity          7.6, 9.2   S18          pass
+                        16 µs with corrections away  together, payload, latency,
+                        from unity (section 3.3.6)   muted until the commit
+statistics              760 frames, STAT_SYMBOLS 2,  SENT_POWER, SATURATED,        10.3       \-           pass
+                        a saturating set, a layer    SYMBOLS_SENT and _MUTED,
+                        clock stop, the snapshot     CAPTURES, OBS_POWER, both
+                        armed                        snapshots bit for bit
+stats_selfcheck         statistics vectors with one  the check names the changed   \-         \-           pass
+                        saturation count changed     count
+release_offset_modulo   RELEASE_OFFSET 2,660, 4,095  taken modulo 500: latency     4.2        \-           pass
+                        and 1,160 while frames flow  moved by 0, -65 and +65
+                                                     cycles, lead, read-back
+clock_stop_in_read      layer clock stopped in the   8'hA1 and zero data, one      9.2        \-           pass
+                        handshake of an lrx read     withdrawal, A0 after relink
+calibrate_in_reset      calibrate written by force   8'hA1, CONTROL[1] reads 0     9.2        \-           pass
+                        on the register bus during   then and over SPI later
+                        a dsp reset
+loop_fold_saturation    full-scale random host       fold saturated both ways,     7.4, 8     \-           pass
+                        weights, antenna 5 loses     every frame and transfer bit
+                        2 dB and is clamped at       for bit, CORR_ALARM
+                        +1.5 dB, 820 frames
+layer_skew_limit        layer lane 11 at 12 UI in    relink and payload bit for    3.4, 5.3   \-           pass on
+                        mid-stream, then 16 UI for   bit at 12 UI; at 16 UI link                           adf4340
+                        12 symbols, then 12 UI       down, realigns, ALARM bit 0,
+                                                     every frame muted
+obs_skew_limit          observation lane 3 at 12     relink at 12 UI; at 16 UI     6.2, 7.5   \-           pass on
+                        UI, then 16 UI for 12        link down, realigns, ALARM                            adf4340
+                        symbols, then 12 UI          bit 4, antenna payload bit
+                                                     for bit throughout
+skew_selfcheck          skew_over at 12 UI, inside   the skew checks report the    \-         \-           pass on
+                        the deskew range             link up                                               adf4340
+loop_step_full          full-size frames, 80 µs      as loop_step, convergence     7          R1           pass,
+                        return latency, step on      criterion met                                         outside CI
+                        antenna 2, 700 frames,
+                        outside CI
+======================  ===========================  ============================  =========  ===========  ============
 
 release_offset_modulo, clock_stop_in_read, calibrate_in_reset and
 loop_fold_saturation were added after that run. Their status comes from the
@@ -1269,7 +1290,7 @@ loop_delay_switch           term off, subbands 0, 1, 14     no correction step b
 loop_delay_clamp            mu 1/2, 7° step on antenna 1,   the turned subbands clamped at  7.7.4         D3        pass
                             subbands 14 and 15 empty, 4 ns  20° with their alarms kept,
                             drift, 1,160 frames             every correction in range
-loop_delay_calibration      antenna 2 at 2.5 ns, antenna 6  delta, pending turn and delay   7.3.3, 7.7.3  \-        fail, known
+loop_delay_calibration      antenna 2 at 2.5 ns, antenna 6  delta, pending turn and delay   7.3.3, 7.7.3  \-        pass, ab82810
                             at 6.25 ns, calibration in      alarms kept through it, no                                (section
                             service with LMS on, the 16     step beyond 1.5° after it,                                6.10)
                             entries of antenna 6 read       the entries of antenna 6 kept
@@ -2065,9 +2086,9 @@ X3, crc_marker tied low                    ``antenna_tx: CRC marker 0, header te
 
 On aceb2a1 a hold read from the next subband's alarm (``antenna_alarm[subband
 + 1]``) passed loop_delay_calibration. In that test every subband of antenna
-6 is held by the antenna's delay alarm, so the subband index of the hold is
-not exercised by any card test. The LMS engine's unit vectors do exercise
-it (section 6.12).
+6 is held by the antenna's delay alarm, so the test does not exercise the
+subband index of the hold. The LMS engine's unit vectors exercise it
+(section 6.12), and at the pins loop_calibration_alarm does (section 6.13).
 
 6.12 Kept K in the LMS engine's unit vectors
 --------------------------------------------
@@ -2101,6 +2122,93 @@ X5, the delay alarm taken out of the hold        table read 0x133 at vectors lin
 X4 is caught only by the last calibration of the vectors, the one over
 corrections of the whole 18-bit range. Why the kept subbands of the earlier
 calibrations did not show it was not traced.
+
+6.13 Calibration kept by subband alarms
+---------------------------------------
+
+loop_calibration_alarm keeps K by subband alarms alone at the pins. After
+the first calibration the case runs at mu 1/2 with the delay term off, and
+at frame 540 ``frontend_subband_step`` takes four subbands beyond the
+correction range, as listed below. Each sets its alarm at the first update
+of its antenna after the step, and its correction reaches the clamp at the
+second or third. No other alarm is set, which the model requires before it
+writes the case.
+
+=======  =======  ===============  =============================
+Antenna  Subband  Step             Neighbours taking a new K
+=======  =======  ===============  =============================
+2        5        +2.5 dB          4, 6
+2        15       +30°             14, 0
+5        0        -30°             15, 1
+5        9        -2 dB, +25°      8, 10
+=======  =======  ===============  =============================
+
+The 32 CALIBRATION entries of antennas 2 and 5 are read at frames 600 to 755
+and their CORR_ALARM at frames 770 and 775. The calibration is commanded at
+frame 800 with LMS enabled, and CORR_ALARM of both antennas is read again at
+frames 1,440 and 1,445, after three updates of each. Subbands 15 and 0 are
+neighbours only through the wrap of the 4-bit subband index, which the check
+counts so that a hold that reads the wrong subband across the wrap is
+caught. run_tests.sh gives +step_deg=1.5 +step_from=780 +calibration_kept
++calibration_kept_alone=4 (section 3.2.8).
+
+``JOBS=4 tb/run_tests.sh`` on commit 0ea0d06 gave ``51 passed, 0 failed``
+in 16 min 47 s, and the model tests gave 219 passed. The figures of the two
+calibration tests are given below, with the wall time of the test alone at
+four tests side by side.
+
+======================  ======  =========  =====  ===========================================
+Test                    Frames  Transfers  Time   Figures
+======================  ======  =========  =====  ===========================================
+loop_calibration_alarm  1,480   87         129 s  CORR_ALARM 08020 (antenna 2) and 00201
+                                                  (antenna 5) when K is formed, 4 entries
+                                                  kept by their own alarm between two
+                                                  replaced ones, none by a delay alarm, 252
+                                                  replaced and every one changed, 4 kept
+                                                  entries and 12 CORR_ALARM reads judged
+                                                  after the calibration, largest step after
+                                                  symbol 780 0.855°, 935 register reads
+loop_delay_calibration  1,400   71         121 s  16 entries kept by the delay alarm of
+                                                  antenna 6, none alone, largest step after
+                                                  symbol 780 1.001°
+======================  ======  =========  =====  ===========================================
+
+The test was run on two bad holds, each in a scratch copy of the tree of
+commit 0ea0d06 (X6 by plant_faults.py, section 7), and failed on both, as
+listed below. In both runs the first failure came from the bit-for-bit
+comparison with the model, a register read or a correction transfer, before
+the outcome checks ran at the end.
+
+===============================================  ===========================================
+Bad input                                        First failure
+===============================================  ===========================================
+hold read from the next subband's alarm          read of CALIBRATION entry 95 at 5277361497
+(``antenna_alarm[subband + 4'd1]``, X6)          ps gave c6e9cad6, the model has c6ebcad5 (0
+                                                 changes within 2 us) (and 185 more)
+hold tied to 0, so that the calibration          correction transfer 59 at 5531988000 ps,
+replaces every loaded K (the rule of release     antenna 5 subband 0: expected I 0ee17 Q
+1.1)                                             056a8, seen I 0edee Q 05699 (symbol 1341)
+                                                 (and 172 more)
+===============================================  ===========================================
+
+Entry 95 is subband 15 of antenna 5, kept by the alarm of subband 0 across
+the wrap and read in rotation 518 µs after its K was formed. With the hold
+tied to 0, subband 0 of antenna 5 takes a K formed with its correction at
+the clamp, and the first update of antenna 5 after the calibration (symbol
+1341) already writes a different correction. With either fault the
+calibration kept check also failed on all four kept entries, for example
+``read of CALIBRATION entry 37 at 9317797497 ps of model time gave c555f5b5,
+c531f6e0 before the calibration, with its alarm set``, and on the CORR_ALARM
+reads of both antennas after the calibration.
+
+The new option was run once on two bad inputs with the built testbench.
+loop_delay_calibration with +calibration_kept_alone=0 failed with ``16
+CALIBRATION entries kept with a delay alarm set, none expected``, and
+loop_calibration_alarm with +calibration_kept_alone=5 with ``4 CALIBRATION
+entries kept by their own alarm between two replaced entries, at least 5
+expected``. In the model a hold read from the next subband makes the case
+fail its expected alarms (model test
+test_calibration_alarm_case_fails_on_a_hold_from_the_next_subband).
 
 7 Planted Faults
 ================
@@ -2172,20 +2280,22 @@ columns of the drawn table, and ``make faults`` runs them in the same pool
 with ``--directed``. They never count towards the drawn faults and never
 replace one. The directed faults are listed below.
 
-===  ============================  ====  ================  ====================  ==========
-ID   Where                         Line  Change            Check                 Result
-===  ============================  ====  ================  ====================  ==========
-X1   weight_fold, fold start       90    corr_busy taken   loop_fold_batch       caught
+===  ============================  ====  ================  ======================  ==========
+ID   Where                         Line  Change            Check                   Result
+===  ============================  ====  ================  ======================  ==========
+X1   weight_fold, fold start       90    corr_busy taken   loop_fold_batch         caught
                                          out of the gate
-X2   adapt_path, correlator        284   lookup tied low   correlator_lookup     caught
+X2   adapt_path, correlator        284   lookup tied low   correlator_lookup       caught
      lookup
-X3   antenna_tx, CRC marker copy   369   crc_marker tied   crc_marker_copy       caught
+X3   antenna_tx, CRC marker copy   369   crc_marker tied   crc_marker_copy         caught
                                          low
-X4   lms_engine, calibration hold  392   alarm of the      unit_lms              caught
+X4   lms_engine, calibration hold  392   alarm of the      unit_lms                caught
                                          next subband
-X5   lms_engine, calibration hold  392   delay alarm       unit_lms              caught
+X5   lms_engine, calibration hold  392   delay alarm       unit_lms                caught
                                          taken out
-===  ============================  ====  ================  ====================  ==========
+X6   lms_engine, calibration hold  392   alarm of the      loop_calibration_alarm  caught
+                                         next subband
+===  ============================  ====  ================  ======================  ==========
 
 With X1 a fold can start in the middle of a correction batch, so it latches
 part of the batch and the copy bits of the writes whose lookup it meets.
@@ -2206,6 +2316,16 @@ X3 guards the framer's marker copies at the CRC. The check crc_marker_copy
 runs smoke and is caught only when the log names the framer's check; with
 X3 planted, ``flow/plant_faults.py run --only X3`` stopped the run at
 ``antenna_tx: CRC marker 0, header term marker 1, marker cycle 1``.
+
+X6 is the fault of X4 run at the pins by loop_calibration_alarm, in which
+four subbands keep K by their own alarms, each between two subbands that
+take a new K (section 6.13). A hold read from subband s + 1 replaces the K
+of each alarmed subband and keeps that of the subband below it, and across
+the wrap it keeps subband 15 of antenna 5 by the alarm of its subband 0.
+With X6 planted on commit 0ea0d06, ``flow/plant_faults.py run --only X6
+--jobs 1`` gave ``planted faults: 1 caught, 0 missed`` in 4 min 56 s, the
+test failing with ``read of CALIBRATION entry 95 at 5277361497 ps gave
+c6e9cad6, the model has c6ebcad5 (0 changes within 2 us) (and 185 more)``.
 
 8 Known Failures
 ================
@@ -2327,16 +2447,15 @@ The following are not covered by any run.
   before its request in reg_bus, and a payload word out of sequence during
   the sent snapshot in stats_core.
 * A calibration keeps K of a subband in alarm and of every subband of an
-  antenna in delay alarm (Specification, section 7.3.3). The only card test
-  of that rule, loop_delay_calibration, holds every subband of antenna 6 by
-  its delay alarm, so no card test holds K by a subband alarm alone, and a
-  held alarm read from the wrong subband passed it (section 6.11). The LMS
-  engine's unit vectors keep K by both alarms and catch that fault (section
-  6.12), so the gap is at the pins only. The delay alarm
-  right after calibrating a chain whose slope is at DELAY_LIMIT is decided
-  by noise, and a calibration before the loop has settled takes the slope
-  in force into K, so delta then measures from there. The tests judge these
-  outcomes only against the model.
+  antenna in delay alarm (Specification, section 7.3.3). At the pins
+  loop_delay_calibration holds every subband of antenna 6 by its delay
+  alarm, and loop_calibration_alarm holds four subbands by their own alarms
+  with the delay term off (section 6.13). No card test keeps K by a subband
+  alarm while the delay term runs, or beside an empty subband. The delay
+  alarm right after calibrating a chain whose slope is at DELAY_LIMIT is
+  decided by noise, and a calibration before the loop has settled takes the
+  slope in force into K, so delta then measures from there. The tests judge
+  these outcomes only against the model.
 
 10 Line Coverage
 ================
