@@ -129,6 +129,8 @@ CHECKS = {
                           "cat {work}/build/tb/logs/smoke.log; exit $status"],
                          r"frame_sync: expected slots"),
     "loop_fold_batch": (["tb/run_tests.sh", "{work}/build/tb", "loop_fold_batch"], r"^FAIL loop_fold_batch"),
+    "loop_calibration_alarm": (["tb/run_tests.sh", "{work}/build/tb", "loop_calibration_alarm"],
+                               r"^FAIL loop_calibration_alarm"),
     "unit_fft": (["tb/unit/run_fft.sh", "{work}/build/unit"], r"^FAIL"),
     "unit_lms": (["tb/unit/run_lms.sh", "{work}/build/unit"], r"^FAIL"),
     # the LMS unit test with its log shown, caught only where the engine's
