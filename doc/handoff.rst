@@ -321,19 +321,20 @@ committed seed is build/pnr/seed2/card_top.bit. Its SHA-256 is computed with
    sha256sum build/pnr/seed2/card_top.bit
 
 and is given in the following table. No bitstream is committed. The
-``make release`` run from a clean checkout of 4324c06 gave this hash. ``make
-pnr SEED=2`` from a second clean checkout had not ended when this was
-written; seed 2 of 1df7cd8 gave one bitstream in two checkouts. 4324c06 is
-the release 1.2 candidate: core on seed 2 misses the 5 % aim.
-Release 1.1 (9cf5215) gave
+``make release`` run from a clean checkout of 28d9c22 gave this hash, and
+``make seeds`` in a second checkout of the same commit gave the same
+bitstream for seed 2. 28d9c22 is the release 1.2 candidate, because seed 4
+had not ended its routing. The first candidate for release 1.2, 4324c06, gave
+c919c6c58c8609b6b960c27b1cb53d4754b842c7e33849e05ba3b1ef248d030e and
+missed the 5 % aim for core on seed 2. Release 1.1 (9cf5215) gave
 069023ba13f31d17dfedcd7c6f08ee22656e2e5476cbbf4de114dc2c8b8263db.
 
 ================  ================================================================
 Item              Value
 ================  ================================================================
-Release commit    4324c06 (release 1.2 candidate)
+Release commit    28d9c22 (release 1.2 candidate)
 Bitstream         build/pnr/seed2/card_top.bit
-SHA-256           c919c6c58c8609b6b960c27b1cb53d4754b842c7e33849e05ba3b1ef248d030e
+SHA-256           fc7ab5e9dd7fc410fd183d3aa67c8489d89062e79659bf98ba27670e0c11c8c8
 ================  ================================================================
 
 9 Cell Settings in the Bitstream

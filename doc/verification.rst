@@ -1786,10 +1786,16 @@ not read, or the netlist, whose TRELLIS_FF model starts at its reset value.
 6.8 Release run
 ---------------
 
-``make release`` ran on the release commit 4324c06 (release 1.2) from a
-clean checkout, with the results below. Release 1.1 (9cf5215) passed the
-same way with 201 model tests, 48 card tests, 11 planted faults, 98.19 %
-line coverage and a latency of 1,118.763 ns, before the primitive models
+``make release`` ran on the commit 28d9c22 (release 1.2 candidate) from a
+clean checkout, with the results below. Place and route of seed 4 was
+stopped by mistake while it routed, and ``make pnr SEED=4`` was run again in
+the same checkout and had not ended when this was written (Place and Route
+of the Card, Record, section 22). The first release run
+for 1.2, on 4324c06, passed every stage in the same way with 13 planted
+faults, the LMS engine in 1,558 runs and 98.19 % line coverage, but left
+core on seed 2 under its aim. Release 1.1 (9cf5215) passed the same way
+with 201 model tests, 48 card tests, 11 planted faults, 98.19 % line
+coverage and a latency of 1,118.763 ns, before the primitive models
 followed the vendor's (Primitive Models, Record). Release 1.0 (a45b66f) ran
 twice with 168 model tests, 38 card tests and 10 planted faults, all
 passing.
@@ -1799,11 +1805,11 @@ Stage                                 Result
 ====================================  ==============================================
 model tests                           210 passed
 unit testbenches                      8 of 8 pass, with their self-checks; the LMS
-                                      engine in 1,558 runs
+                                      engine in 1,626 runs
 card testbench, short frames          50 of 50 pass, no known failure
-planted faults                        13 caught (11 drawn, X1 and X2 directed),
-                                      0 missed, F1 equivalent
-line coverage (section 10)            98.19 %, 2,719 of 2,769 lines
+planted faults                        18 caught (11 drawn; X1 to X5, X7 and X8
+                                      directed), 0 missed, F1 equivalent
+line coverage (section 10)            98.21 %, 2,751 of 2,801 lines
 smoke and tb_selfcheck at full size   pass, 7 of 7 antenna frames bit for bit,
                                       latency 1,130.763 ns without wander
 loop_step_full                        pass, 700 frames and 232 corrections bit
@@ -1820,6 +1826,11 @@ four-state run                        pass, no X at a pin or in 45 register
                                       reads; the +inject_x run fails as required
                                       (3,578 failed X checks)
 ====================================  ==============================================
+
+loop_calibration_alarm and X6 came after the release commit, with no change
+to the RTL (section 6.13). CI ran on 9fdef0f, which holds them, from a clean
+clone with an empty HOME and passed with 51 of 51 card tests and 19 planted
+faults caught.
 
 The latency is 12 ns longer than release 1.1's, because the testbench's
 models of the DDR cells follow the vendor's latency (Primitive Models,
@@ -2567,9 +2578,10 @@ The lines are counted by the following rules.
 ------------
 
 The figures below come from ``make coverage`` in the release run on commit
-4324c06 (release 1.2), in which every test passed (50 of the card testbench
-and 8 of the unit testbenches). The total is 2,719 of 2,769 lines, 98.19 %.
-Release 1.1 (9cf5215, 48 card tests) gave 2,707 of 2,757 lines, 98.19 %,
+28d9c22 (release 1.2), in which every test passed (50 of the card testbench
+and 8 of the unit testbenches). The total is 2,751 of 2,801 lines, 98.21 %.
+The first release run for 1.2, on 4324c06, gave 2,719 of 2,769 lines,
+98.19 %. Release 1.1 (9cf5215, 48 card tests) gave 2,707 of 2,757 lines, 98.19 %,
 release 1.0 (a45b66f, 38 card tests) 2,589 of 2,643 lines, 97.96 %. The
 first run, on commit 4c3e73a with 29 card tests, gave 2,524 of 2,578 lines,
 97.91 %.
@@ -2580,7 +2592,7 @@ The lines per file are given in the following table.
 File                      Lines    Reached    Percent
 ========================  =======  =========  =========
 adapt_path.sv             61       61         100.00
-antenna_tx.sv             165      150        90.91
+antenna_tx.sv             172      157        91.28
 card_top.sv               1        1          100.00
 cdc_sync.sv               9        9          100.00
 clock_reset.sv            118      117        99.15
@@ -2592,12 +2604,12 @@ fft_butterfly.sv          5        5          100.00
 fft_cosine_rom.sv         15       8          53.33
 fft_delay.sv              11       11         100.00
 fft_stage_pair.sv         59       59         100.00
-frame_sync.sv             40       40         100.00
+frame_sync.sv             59       59         100.00
 host_weight_store.sv      63       62         98.41
 layer_rx.sv               233      227        97.42
 link_align.sv             71       71         100.00
 lms_bit_length.sv         15       15         100.00
-lms_engine.sv             163      163        100.00
+lms_engine.sv             169      169        100.00
 lms_subband.sv            224      224        100.00
 obs_capture.sv            50       50         100.00
 obs_fft.sv                30       30         100.00
@@ -2614,7 +2626,7 @@ symbol_timer.sv           27       27         100.00
 weight_fold.sv            126      126        100.00
 weight_path.sv            101      101        100.00
 weight_unit.sv            62       62         100.00
-total                     2,769    2,719      98.19
+total                     2,801    2,751      98.21
 ========================  =======  =========  =========
 
 The first run, on the RTL of commit d6f1911 with the same steps run by hand,
@@ -2651,8 +2663,8 @@ b0236476a8df6eee, seen b0236476a8e06eee (and 245 more)``.
 10.3 Lines not reached
 ----------------------
 
-The 50 lines not reached on commit 4324c06 are given in the following
-table, grouped by reason.
+The 50 lines not reached on commit 28d9c22 are given in the following
+table, grouped by reason. They are the lines of 4324c06.
 
 =======================  ======================  =====  ==========================================
 Reason                   Lines                   Count  Detail

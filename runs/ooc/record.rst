@@ -202,7 +202,7 @@ spare.
 8 Release 1.2
 =============
 
-``make unit-util`` in the release run on 4324c06 gave the figures below, in
+``make unit-util`` in the release runs on 4324c06 and 28d9c22 gave the figures below, in
 Comb cells of the hierarchical synthesis, beside those of ab82810, which
 keeps K over a set alarm in a calibration and takes the turn without a mean
 error, and of aceb2a1. aceb2a1 registered the alarm that keeps K in the LMS
@@ -217,12 +217,14 @@ release 1.0                      e1325d4   8,488  5       12          1,130  1  
 release 1.1                      9cf5215   9,313  5       12          1,022  1       4
 calibration hold, turn           ab82810   9,328  5       12          1,022  1       4
 registered hold                  aceb2a1   9,339  5       12          1,022  1       4
-release 1.2                      4324c06   9,336  5       12          1,022  1       4
+first release 1.2 candidate      4324c06   9,336  5       12          1,022  1       4
+release 1.2                      28d9c22   9,333  5       12          1,022  1       4
 limit (1.1 x release 1.0)                  9,336  5       13          1,243  1       4
 ===============================  ========  =====  ======  ==========  =====  ======  ==========
 
-Both units keep their limits in release 1.2, the correlator and LMS with no
-Comb cell to spare. The lms_engine module alone was 1,383 LUT4 on ab82810
+Both units keep their limits in release 1.2, the correlator and LMS with 3
+Comb cells to spare, after the alarm copy described below; 4324c06 had none
+to spare. The lms_engine module alone was 1,383 LUT4 on ab82810
 and 1,396 on aceb2a1, and a variant of aceb2a1 that registered the hold
 together with the run kind gave 9,358 for the unit, so a change of a few
 LUTs in the engine moves the unit across the limit. The

@@ -79,41 +79,47 @@ picture and the loop study's plots.
 
 ## Status
 
-Commit 4324c06 is the candidate for release 1.2. `make release` ran on it
-from a clean checkout and passed in 2 h 42 min of wall time, but core on the
-committed seed 2 misses the 5 % aim (129.58 MHz against 131.25 MHz), so
-release 1.2 is not closed and release 1.1 (9cf5215) stays the release. A
-second clean checkout ran `make pnr SEED=2`, which had not ended when this
-was written. Every figure below comes from that run unless its row names another
-commit or run. Short frames (`SHORT_FRAMES`) keep every rule of the
-specification but shrink a symbol to 500 core cycles and the FFT to 128
-points, so the testbench covers many symbols.
+Commit 28d9c22 is the candidate for release 1.2. `make release` ran on it
+from a clean checkout, and every stage passed but seed 4 of the place and
+route. Its router was stopped by mistake while it routed, and `make pnr
+SEED=4`, run again alone in the same checkout, had not ended after 2 h 56 min
+when this was written (Place and Route of the Card, Record, section 22).
+Seeds 1 to 3 meet every clock with the 5 % aim. Without seed 4 release
+1.2 is not closed, and release 1.1 (9cf5215) stays the release. A second checkout of
+28d9c22 gave the same bitstream for seed 2. Every figure below comes from that run unless its row names
+another commit or run. The commits after 28d9c22 add a card test, its
+model event and fault, and records, with no change to the RTL or the
+constraints. Short
+frames (`SHORT_FRAMES`) keep every rule of the specification but shrink a
+symbol to 500 core cycles and the FFT to 128 points, so the testbench
+covers many symbols.
 
 | Item | Figure | Commit, run |
 |---|---|---|
-| Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | 4324c06, `make release` |
-| Model tests | 210 passed | 4324c06, `make release` |
-| Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,558 runs against the model's update_antenna | 4324c06, `make release` |
-| Top-level testbench, short frames | 50 of 50 tests pass, among them 23 closed-loop tests bit for bit against the model; loop_delay_calibration shows the alarms of antenna 6 kept through its calibration, loop_delay_alarm the delay alarm at ALARM, ALARM_MASK bit 8 and irq_n, loop_fold_batch a fold start at every cycle of a correction batch; every correction written into the fold's table is range-tested in every test; no known failure | 4324c06, `make release` (Card Testbench and Test Plan, sections 5 and 6.10) |
-| Planted faults | 13 caught, 0 missed: 11 drawn, F1 listed as equivalent, and the directed X1 (corr_busy out of the fold start) and X2 (the correlator's lookup tied low) | 4324c06, `make release` (Card Testbench and Test Plan, section 7) |
-| Full-size smoke test (`make tb-full`) | 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word | 4324c06, `make release` |
-| Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, the 16 returning subbands within 0.471° of their need (9.3° at subbands 0 and 15 of the delayed antenna); no capture discarded as busy in either | 4324c06, `make release` (Full-Size Closed-Loop Step, Record) |
-| Latency at the pins, layer marker to antenna marker | 1,130.763 ns at release_offset 160 with the testbench's DDR cell models that follow the vendor's, identical after every reset and relink and equal on all antennas; limit 3 µs | 4324c06, latency_resets, domain_resets, every loop test and the full-size runs (Primitive Models, Record) |
-| Line coverage of rtl/, every test of `make tb` and `make unit` | 98.19 % (2,719 of 2,769 lines, limit 90 %); 50 lines not reached, each with its reason | 4324c06, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
-| Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,130.763 ns), loop_step passes on the short-frame netlist (1,600 frames and 214 corrections bit for bit) | 4324c06, `make release` (Netlist Simulation and Four-State Run, Record) |
-| Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,578 failed checks) | 4324c06, `make release` |
-| Place and route, four seeds | every clock with hold, every routed-delay bound, crossing bound and DSP block check met on all four seeds, the 5 % aim on seeds 1, 3 and 4 (core on seed 2 129.58 MHz against 131.25 MHz), with the SPI registers in their I/O cells, every bitstream packed: core 151.79, 129.58, 132.80, 141.14 MHz (aim 131.25); lrx 138.56, 141.62, 157.06, 143.66 MHz; orx 119.50, 141.44, 105.44, 121.32 MHz; dsp 111.59, 104.65, 111.00, 105.17 MHz (aim 94.5); ctrl 127.05, 137.38, 121.55, 135.15 MHz; core-start launch spread 0.052, 0.053, 0.063, 0.022 ns (bound 0.4) | 4324c06, `make release` (Place and Route of the Card, Record, section 21) |
-| Crossings on the routed design | 909 paths between clocks per seed, every one within the bound of its crossing | 4324c06, `make release` (Place and Route of the Card, Record, section 21.2) |
-| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on all four seeds, after 4, 7, 5, 7 multipliers were moved | 4324c06, `make release` (Place and Route of the Card, Record, section 21) |
-| Pins of release 1.0 | `git diff a45b66f 4324c06 -- constraints/card.lpf doc/pin_table.rst` prints nothing | 4324c06 (Place and Route of the Card, Record, section 21.3) |
-| Bitstream of the committed seed | c919c6c58c8609b6b960c27b1cb53d4754b842c7e33849e05ba3b1ef248d030e in the release run; seed 2 of the second clean checkout had not ended when this was written; seed 2 of 1df7cd8 gave one bitstream in two checkouts | 4324c06 (Beamforming and Equalizer Card, Hand-off, section 8) |
-| Utilization, every seed | 30,555 TRELLIS_COMB, 22,983 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | 4324c06, `make release` |
-| Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,336 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12), no LUT to spare; fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | 4324c06, `make release` (Out-of-Context Unit Timing, Record, section 8) |
-| Utilization per unit (`make unit-util`) | 28,808 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | 4324c06, `make release` |
-| LMS engine out of context, with the delay term | 128.70 MHz against the 120 MHz aim; UPDATE_CYCLES 1,600 against 1,710 | 9cf5215, `make ooc OOC_UNITS=lms_engine` (Out-of-Context Unit Timing, Record, section 6); not run on 4324c06 |
+| Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | 28d9c22, `make release` |
+| Model tests | 210 passed; 219 with the subband step of the model and its case | 28d9c22, `make release`; 9fdef0f, CI |
+| Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,626 runs against the model's update_antenna, with K kept through a calibration by a delay alarm (16 subbands), by a subband alarm (97) and by a subband alarm beside a replaced K (45) | 28d9c22, `make release` (Card Testbench and Test Plan, section 6.12) |
+| Top-level testbench, short frames | 50 of 50 tests pass, among them 23 closed-loop tests bit for bit against the model; loop_delay_calibration shows the alarms of antenna 6 kept through its calibration by its delay alarm, loop_delay_alarm the delay alarm at ALARM, ALARM_MASK bit 8 and irq_n, loop_fold_batch a fold start at every cycle of a correction batch; every correction written into the fold's table is range-tested in every test; no known failure | 28d9c22, `make release` (Card Testbench and Test Plan, sections 5 and 6.10) |
+| Calibration kept by subband alarms at the pins (loop_calibration_alarm) | 51 of 51 tests pass with it: four subbands of antennas 2 and 5 keep K by their own alarms, each between two replaced subbands and across the wrap of subbands 15 and 0, and their alarms stay; it fails with the hold read from the next subband and with the rule of release 1.1 | 9fdef0f, CI and `tb/run_tests.sh` (Card Testbench and Test Plan, section 6.13) |
+| Planted faults | 18 caught, 0 missed: 11 drawn, F1 listed as equivalent, and the directed X1 (corr_busy out of the fold start), X2 (the correlator's lookup tied low), X3 (the CRC marker copy tied low), X4 and X5 (the calibration hold from the next subband, without the delay alarm), X7 (the receive framer's expected marker slot tied low) and X8 (the LMS engine's alarm copy tied low); 19 with X6 (the hold from the next subband, at the pins) | 28d9c22, `make release`; 9fdef0f, CI (Card Testbench and Test Plan, section 7) |
+| Full-size smoke test (`make tb-full`) | 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word | 28d9c22, `make release` |
+| Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, the 16 returning subbands within 0.471° of their need (9.3° at subbands 0 and 15 of the delayed antenna); no capture discarded as busy in either | 28d9c22, `make release` (Full-Size Closed-Loop Step, Record) |
+| Latency at the pins, layer marker to antenna marker | 1,130.763 ns at release_offset 160 with the testbench's DDR cell models that follow the vendor's, identical after every reset and relink and equal on all antennas; limit 3 µs | 28d9c22, latency_resets, domain_resets, every loop test and the full-size runs (Primitive Models, Record) |
+| Line coverage of rtl/, every test of `make tb` and `make unit` | 98.21 % (2,751 of 2,801 lines, limit 90 %); 50 lines not reached, each with its reason | 28d9c22, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
+| Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,130.763 ns), loop_step passes on the short-frame netlist (1,600 frames and 214 corrections bit for bit) | 28d9c22, `make release` (Netlist Simulation and Four-State Run, Record) |
+| Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,578 failed checks) | 28d9c22, `make release` |
+| Place and route, seeds 1 to 4 | every clock with hold and the 5 % aim, every routed-delay bound, crossing bound and DSP block check met on seeds 1 to 3, seed 4 not ended, with the SPI registers in their I/O cells, every bitstream packed: core 143.51, 144.07, 142.01 MHz (aim 131.25); lrx 164.93, 164.83, 152.56 MHz (aim 131.25); orx 128.04, 111.67, 111.47 MHz (aim 94.5); dsp 112.21, 116.39, 111.12 MHz (aim 94.5); ctrl 132.78, 132.71, 140.08 MHz; core-start launch spread 0.057, 0.065, 0.051 ns (bound 0.4) | 28d9c22, `make release`, seed 4 run again alone (Place and Route of the Card, Record, section 22) |
+| Crossings on the routed design | 909 paths between clocks on each of seeds 1 to 3, every one within the bound of its crossing | 28d9c22, `make release` (Place and Route of the Card, Record, section 22.2) |
+| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on seeds 1 to 3, after 12, 5, 5 multipliers were moved | 28d9c22, `make release` (Place and Route of the Card, Record, section 22) |
+| Pins of release 1.0 | `git diff a45b66f 28d9c22 -- constraints/card.lpf doc/pin_table.rst` prints nothing | 28d9c22 (Place and Route of the Card, Record, section 22.3) |
+| Bitstream of the committed seed | fc7ab5e9dd7fc410fd183d3aa67c8489d89062e79659bf98ba27670e0c11c8c8, the same in the release run and in `make seeds` in a second checkout | 28d9c22 (Beamforming and Equalizer Card, Hand-off, section 8) |
+| Utilization, seeds 1 to 3 | 30,578 TRELLIS_COMB, 23,022 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | 28d9c22, `make release` |
+| Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,333 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12), 3 LUTs to spare; fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | 28d9c22, `make release` (Out-of-Context Unit Timing, Record, section 8) |
+| Utilization per unit (`make unit-util`) | 28,898 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | 28d9c22, `make release` |
+| LMS engine out of context, with the delay term | 123.40 MHz against the 120 MHz aim; UPDATE_CYCLES 1,600 against 1,710 | 28d9c22, `make ooc OOC_UNITS=lms_engine` (Out-of-Context Unit Timing, Record, section 8) |
 | Link timing budgets at the pins | margin per side: layer 0.280 ns, observation 0.669 ns, antenna 0.120 ns, with the assumed source, board and front-end figures marked; MISO 1.3 ns at 6.25 MHz | FPGA Interface Specification, sections 3.6 and 4.3 |
 | Pin and bank plan | every port placed with its ball and I/O type, checked against the plan; the committed Pin Table equals a fresh generation from the LPF | `make pins` in CI |
-| CI (`.ci/run` from a clean clone, empty HOME) | passed in 27 min 15 s with the planted faults seven at a time, while three place-and-route runs of the release shared the machine: 210 model tests, 8 unit tests, 50 of 50 testbench tests, 13 faults caught | 4165e39, whose RTL is that of 4324c06 |
+| CI (`.ci/run` from a clean clone, empty HOME) | passed in 27 min 29 s with the planted faults seven at a time, while the release's place and route, line coverage and full-size runs shared the machine: 219 model tests, 8 unit tests, 51 of 51 testbench tests, 19 faults caught | 9fdef0f, whose RTL is that of 28d9c22 |
 | Loop study, mu = 1/8 | 1 dB, 10° step settled in 19 updates; stable at 80 and 96 µs; later returns discarded | dd65b3f, Loop Study, Record |
 | Loop study of the delay term, DELAY_MU 5, TURN_MIN 128 | 2 ns step with four subbands empty: within 0.244° on return (limit 1°); 5 ns step: subbands 2 to 13 within 0.165°, alarms only on subbands 0, 1 and 15, whose need is beyond 20°; 1 dB, 10° step with the term on equal bit for bit to the term off; switched on after a 2 ns drift with a largest step of 0.682° (one update 1.188°); D3 case at most 19.9997°; calibrated 6 ns observation delay within ±0.015° of delta | 0b6639e, Loop Study, Record |
 | Long-empty subbands with the turn without a mean error (review finding D6) | 1,000,000 updates at 20 dB, d = 5: subbands 0 and 15 empty within 0.684° of their need, 7 and 8 empty within 0.566° (limit 1°); walk per 1,000 turns -0.0000° (standard error 0.0009°), against +0.0896° in release 1.1 | f65a6c3, Loop Study, Record, section 7 |
@@ -124,7 +130,8 @@ The forward path and the closed adaptation loop, the delay term included,
 are checked bit for bit against the model at the pins, at short and at full
 frame size, and on the synthesized netlist. A calibration keeps K of every
 subband in alarm and of every subband of an antenna in delay alarm, so the
-alarms of a chain at the clamp stay through it; a turn carries no mean
+alarms of a chain at the clamp stay through it, at the pins by either
+alarm; a turn carries no mean
 error, so a subband left empty for 256 s returns within 1° of its need; the
 delay alarm reaches ALARM, its mask and irq_n as the model says; and a fold
 start placed against every cycle of a correction batch leaves the tables
@@ -132,9 +139,9 @@ bit for bit. Every MULT18X18D has its CE lines high and its RST lines low.
 The term keeps the growth limits over release 1.0. Latency is far inside
 3 µs and identical after every reset and relink. Every clock, every
 routed-delay bound, crossing bound and DSP block check is met on the full
-device on all four seeds, with the pins of release 1.0, and the 5 % aim on
-seeds 1, 3 and 4; core on seed 2 misses it by 1.67 MHz. Line coverage is above
-90 %, and the four-state run shows no unknown output or register read after
+device on seeds 1 to 3 with the 5 % aim, with the pins of release 1.0 (seed 4 had not ended),
+and the LMS engine placed alone meets its 120 MHz aim.
+Line coverage is above 90 %, and the four-state run shows no unknown output or register read after
 reset.
 
 What is open is listed below. `make cell-settings`, which compares every
@@ -189,19 +196,20 @@ the following limits.
 
 | Issue | Reason | Status |
 |---|---|---|
+| Seed 4 of 28d9c22 has not been routed to its end, so release 1.2 is not closed | its router was stopped by mistake 67 min into the release run, and the run again alone was still on its last arcs after 2 h 56 min | open; to finish, run `make pnr SEED=4` on 28d9c22 and the seed verdict (Place and Route of the Card, Record, section 22) |
 | Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.305 to 0.535 ns on the release seeds); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four release seeds (0.057 to 0.076 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
-| LMS engine out of context at 128.70 MHz against the 120 MHz aim (9cf5215), 8.7 MHz of margin; not run on 4324c06 | one CORDIC iteration per cycle on a carry chain | every seed of 4324c06 that ended meets dsp (104.65 to 111.59 MHz), where the CORDIC iteration is the worst path |
-| Resource figures differ from the requirements' estimates (4324c06, `make unit-util`): 28,808 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,336 against 6,500, the register bus and statistics 5,123 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
+| LMS engine out of context at 123.40 MHz against the 120 MHz aim (28d9c22), 3.4 MHz of margin | its worst path is the register read of the table RAM, from the EBR output through five LUTs of the field select; synthesis maps that select for area because it does not see the EBR's output delay | seeds 1 to 3 of 28d9c22 meet dsp (111.12 MHz or more, aim 94.5), where one CORDIC iteration or a path of the engine is the worst (Out-of-Context Unit Timing, Record, section 8) |
+| Resource figures differ from the requirements' estimates (28d9c22, `make unit-util`): 28,898 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,333 against 6,500, the register bus and statistics 5,123 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
 | No region or locked cell holds the core logic; 9 of the 20 placement groups (Antenna weighting unit 2, Antenna weighting unit 3, Antenna weighting unit 4, Antenna weighting unit 5, Antenna weighting unit 6, Antenna weighting unit 7, Weighting broadcast, gather and host weights, Weight fold and bank swap, Subband correlator and complex LMS) change their majority third between seeds 1, 2, 3 and 4 of 4324c06 | regions per weighting unit stalled both placers, and no run has shown a region to help | every seed meets; Floorplan, section 3 |
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
-| core misses the 5 % aim on the committed seed 2 of 4324c06: 129.58 MHz against 131.25 MHz (the clock, 125 MHz, is met), on antenna_link.pipe_sync into the header CRC term crc_parity, one route across the device (0.75 ns logic, 6.96 ns routing) | the same kind of path as marker_mute of release 1.1 (section 19 of the record): the framer's inputs sit beside the symbol timer and its loads at the outputs; on seeds 1, 3 and 4 core is 132.80 MHz or more | open; not attempted (Place and Route of the Card, Record, section 21) |
-| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 2,200 s, 7,978 s, 5,634 s, 340 s of routing on seeds 1 to 4 of 4324c06 (4,801 s on seed 1 of aceb2a1), so `make release` took 2 h 42 min | not traced; every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (1df7cd8 and aceb2a1, seed 2) | listed (Place and Route of the Card, Record, section 21) |
-| CI took 27 min 15 s on 4165e39, above the twenty-minute aim | the run shared the machine with three place-and-route runs of the release; on 7afe657 CI passed in 19 min 57 s with 12 faults six at a time, and on 2b307a1 in 21 min 23 s; the 13 faults now run seven at a time, in two rounds | listed |
+| Synthesis maps logic off the deepest paths of the whole card for area, so a path of a fast clock can grow to eight or nine LUTs | abc9 is given one delay target, that of the card's critical path, and the clock domains are not known to it; the receive framer had eight LUTs from word_idle and put lrx at 127.99 MHz on one seed | the framer and the antenna framer's CRC marker are held in kept nets of four inputs (Card Testbench and Test Plan, section 6.11); seeds 1 to 3 of 28d9c22 meet every aim; other paths are found only by place and route |
+| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 241, 1,045, 214 s of routing on seeds 1 to 3 of 28d9c22 and seed 4 not ended after 2 h 56 min, and 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06, so `make release` takes one to three hours | not traced; every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (28d9c22, 1df7cd8 and aceb2a1, seed 2) | listed (Place and Route of the Card, Record, sections 21 and 22) |
+| CI took 27 min 29 s on 9fdef0f, above the twenty-minute aim | the run shared the machine with the release's place and route, line coverage and full-size runs; on 7afe657 CI passed in 19 min 57 s with 12 faults six at a time, and on 2b307a1 in 21 min 23 s; the 19 faults now run seven at a time, each building its own card model, and CI was not timed on an idle machine | listed |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
-| A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 |
-| The LMS engine's unit test has no calibration that keeps K over a set alarm, and no card test keeps K by a subband alarm alone | the unit test's full-range calibration starts from a card reset, so that the ends of the K exponent range are reached; loop_delay_calibration keeps every subband of antenna 6 by its delay alarm, so a hold read from the next subband's alarm passed it (aceb2a1, Card Testbench and Test Plan, section 6.11) | the rule is checked by the model tests and by loop_delay_calibration at the pins; listed |
+| A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 and later, loop_calibration_alarm on 9fdef0f |
+| No card test keeps K by a subband alarm while the delay term runs, or beside an empty subband | loop_calibration_alarm runs with DELAY_MU 0 and every subband loaded; loop_delay_calibration keeps K by the delay alarm alone | the LMS engine's unit vectors keep K by each alarm and beside a replaced K, and catch a hold read from the next subband (X4); at the pins loop_calibration_alarm catches it (X6); listed in the Card Testbench and Test Plan, section 9 |
 | After a calibration of a chain whose slope is at the limit, the next delay alarm is decided by noise, and a calibration before the loop has settled re-bases delta | DELAY_LIMIT equals the slope of corrections spanning 20°, and K takes the slope in force | listed in the Card Testbench and Test Plan, section 9 |
 | The short-frame delay tests run at DELAY_MU 2 and 3, and only the full-size run at the service value 5; loop_delay_limit settles within a limit of 1.7°, drawn from five noise seeds (worst 1.309°), above the loop study's 1° | short runs need a fast delta; one short capture moves the needed correction by up to 0.8° | the limit still fails F12; listed in the Card Testbench and Test Plan, section 9 |
 | The interrupt check judges ALARM bit 8 only, in loop_delay_alarm and the other delay tests | the model follows only bit 8 of ALARM | listed in the Card Testbench and Test Plan, section 9 |
@@ -233,7 +241,7 @@ the following limits.
 | Crossing paths timed with fixed cell allowances, not nextpnr's cell delays; the LUT RAM write-to-output allowance (2 ns) is assumed | nextpnr gives its scripts no cell delays (Clock and Reset Plan, section 6.2) | every crossing checked per seed by `make pnr`; allowances to compare with the datasheet |
 | Phase check sample path bounded at 1.5 ns, which leaves 0.5 ns for the difference of the core and phase clock insertion delays | nextpnr reports no clock insertion delay | to confirm before release |
 | nextpnr times every MULT18X18D register against CLK0, but shares and renumbers the clocks of a DSP block, so a dsp multiplier beside core ones was timed against core_clk (seed 4 of d6f1911: the LMS engine multiplier's paths, 6.05 and 6.42 ns, reported as dsp to core and core to dsp; 1 to 4 such blocks on every seed of a45b66f) | nextpnr's placer allows up to four nets per group of lines in a block, and its timing model takes CLK0 | closed on aeb9755 (`make seeds`): before routing flow/dsp_clocks.py moves the multipliers of one clock out of every block that holds two, and `make pnr` fails a seed whose routed DSP blocks hold two clocks or a register off CLK0; every seed met with every multiplier register on CLK0 (Clock and Reset Plan, section 6.5; Place and Route of the Card, Record, section 17). The moves come after the placer's refinement, and no routed netlist was simulated |
-| nextpnr-ecp5 leaves the modes of ECLKBRIDGECS and of the seven DCCA buffers cleared, and `make cell-settings` fails on 4324c06 (seed 1: 343 cells of 16 kinds, 2 parameters differ) | the tool writes no setting for either; what the cleared mode does in the device is not known (review finding V10) | listed; the MULT18X18D product register no longer depends on an enable setting: every CE line is high and every RST low on all seeds of 4324c06 (review finding V9) |
+| nextpnr-ecp5 leaves the modes of ECLKBRIDGECS and of the seven DCCA buffers cleared, and `make cell-settings` fails on 28d9c22 (seed 1: 343 cells of 16 kinds, 2 parameters differ) | the tool writes no setting for either; what the cleared mode does in the device is not known (review finding V10) | listed; the MULT18X18D product register no longer depends on an enable setting: every CE line is high and every RST low on all seeds of 28d9c22 (review finding V9) |
 | Some crossing rows name paths by the generated net names of yosys (the acknowledge tags of the register crossings, the written flags of the correction mirror) | those registers lost their own names in synthesis | a changed netlist leaves such paths unnamed, and the check then fails until the table is updated |
 | Core-start launches in silicon beyond the 1 ns of the Clock and Reset Plan, section 5.2 | the launch nets are equal only in nextpnr's delay model | the retries of section 5.1 cover errors up to about 2 ns in total (core_start_skew); beyond that the PLL alarm is raised and the core held (core_phase_alarm) |
 | The card testbench does not compile in Icarus | classes with queues, unpacked structs, `inside`, `ref` arguments and string `getc` are rejected by Icarus 13, so none of the 48 tests runs four-state; a smaller bench covers reset, core start, links, traffic and 45 register reads on one short scenario (Card Testbench and Test Plan, section 6.7) | listed |
