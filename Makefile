@@ -21,6 +21,18 @@ RTL        := rtl/card_pkg.sv rtl/cdc_sync.sv $(filter-out rtl/card_pkg.sv rtl/c
 LINT_WAIVE := -Wno-DECLFILENAME -Wno-UNUSEDPARAM flow/lint.vlt
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v rtl/cells/ecp5_io_buffers.v
 
+# Where ccache is installed, the C++ of every Verilator model goes through a
+# cache in the build folder, so that a planted fault or a second build
+# compiles only the files that differ. The cache is keyed on the content of
+# each file and its headers; without ccache every build compiles in full.
+ifneq ($(shell command -v ccache 2>/dev/null),)
+export OBJCACHE          := ccache
+export CCACHE_BASEDIR    := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+export CCACHE_DIR        := $(CCACHE_BASEDIR)/ccache
+export CCACHE_NOHASHDIR  := 1
+export CCACHE_SLOPPINESS := pch_defines,time_macros,include_file_mtime,include_file_ctime
+endif
+
 .PHONY: all test lint model-test pins report-check unit tb tb-full tb-loop-full coverage synth pack unit-util pnr seeds floorplan ooc faults loop-study release clean FORCE \
         netlist-smoke netlist-loop four-state release-full cell-settings
 
@@ -39,7 +51,12 @@ STAMP_pnr   := $(RTL) rtl/cells/ecp5_io_buffers.v $(LPF) Makefile flow/pnr_repor
                flow/check_dsp_blocks.py flow/dump_cells.py
 
 # ---------------------------------------------------------------- test
-test: lint model-test pins report-check unit tb synth pack faults
+# The stages run side by side with their output kept whole, and the planted
+# faults come last, so that their builds find the card testbench's C++ in
+# the cache.
+test:
+	$(MAKE) -k -j8 --output-sync=target lint model-test pins report-check unit tb synth pack
+	$(MAKE) faults
 	@echo "make test: all stages passed"
 
 lint:
@@ -297,7 +314,7 @@ $(BUILD)/ooc/%/summary.txt: $(BUILD)/stamp/rtl.sha
 # ---------------------------------------------------------------- planted faults
 faults:
 	$(PYTHON) flow/plant_faults.py run --table tests/cases/faults.tsv --directed tests/cases/directed_faults.tsv \
-	  --work $(BUILD)/faults --jobs 7
+	  --work $(BUILD)/faults --jobs 10
 
 # ---------------------------------------------------------------- studies and release
 STUDY_JOBS ?= 6

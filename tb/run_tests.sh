@@ -59,6 +59,8 @@ scenario_of() {
   echo "$name$size_suffix"
 }
 
+# The model runs under the interpreter that make names, as in the unit scripts.
+python=${PYTHON:-/usr/bin/python3}
 jobs=${JOBS:-15}
 timeout_s=${TEST_TIMEOUT:-900}
 mkdir -p "$build/cases" "$build/logs"
@@ -73,25 +75,6 @@ if [[ ${COVERAGE:-0} == 1 ]]; then
   mkdir -p "$build/coverage"
 fi
 
-# ---------------------------------------------------------------- vectors
-# A case folder is reused only when it is newer than its scenario and every
-# model source.
-declare -A problem=()
-newest_model=$(ls -t model/*.py | head -n 1)
-for test in "${tests[@]}"; do
-  scenario=$(scenario_of "$test")
-  case_txt=$build/cases/$scenario/case.txt
-  [[ -f $case_txt && $case_txt -nt tests/cases/$scenario.json && $case_txt -nt $newest_model ]] && continue
-  if [[ $test == *_full && $full == 0 ]]; then
-    problem[$test]="$test is a full-size case, run it with --full"
-  elif [[ ! -f tests/cases/$scenario.json ]]; then
-    problem[$test]="no scenario tests/cases/$scenario.json"
-  elif ! python3 -m model.generate "tests/cases/$scenario.json" "$build/cases/$scenario" \
-         > "$build/logs/generate_$scenario.log" 2>&1; then
-    problem[$test]="vector generation failed, see $build/logs/generate_$scenario.log"
-  fi
-done
-
 # ---------------------------------------------------------------- model
 rtl_files=(rtl/card_pkg.sv rtl/cdc_sync.sv)
 for file in rtl/*.sv; do
@@ -101,8 +84,10 @@ done
 # NETLIST names a synthesized netlist (module card_top_netlist) that takes the
 # place of the RTL, built with the same frame size, behind the probe wrapper.
 # The logic cells are yosys's own models, the DP16KD is the testbench's.
+# The precompiled headers are not used: GCC writes them differently on every
+# build, so ccache would miss every file that includes one.
 extra_options=()
-compile_options=(-CFLAGS -O2 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1")
+compile_options=(-CFLAGS -O2 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= VK_PCH_I_SLOW=")
 if [[ -n ${NETLIST:-} ]]; then
   [[ -f $NETLIST ]] || { echo "FAIL: no netlist $NETLIST"; exit 1; }
   cells=$(yosys-config --datdir)/ecp5
@@ -117,17 +102,56 @@ tb_files=(tb/primitives/ecp5_clock.sv tb/primitives/ecp5_io.sv tb/primitives/ecp
           tb/fronthaul_model.sv tb/frontend_model.sv tb/obs_link_driver.sv
           tb/spi_master.sv tb/card_tb.sv)
 
-verilator --binary --timing -j "$jobs" -O3 \
-  $frame_define ${TB_DEFINES:-} "${coverage_build[@]}" "${extra_options[@]}" \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
-  "${compile_options[@]}" \
-  --top-module card_tb --Mdir "$model_dir" -o card_tb \
-  "${rtl_files[@]}" "${tb_files[@]}" > "$build/logs/verilator.log" 2>&1 || {
-    tail -n 40 "$build/logs/verilator.log" >&2
-    for test in "${tests[@]}"; do echo "FAIL $test: testbench did not build"; done
-    echo "0 passed, ${#tests[@]} failed"
-    exit 1
-  }
+# The model builds in the background while the vectors are written.
+rm -f "$build/logs/verilator.exit"
+( status=0
+  verilator --binary --timing -j "$jobs" -O3 \
+    $frame_define ${TB_DEFINES:-} "${coverage_build[@]}" "${extra_options[@]}" \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+    "${compile_options[@]}" \
+    --top-module card_tb --Mdir "$model_dir" -o card_tb \
+    "${rtl_files[@]}" "${tb_files[@]}" > "$build/logs/verilator.log" 2>&1 || status=$?
+  echo "$status" > "$build/logs/verilator.exit" ) &
+
+# ---------------------------------------------------------------- vectors
+# A case folder is reused only when it is newer than its scenario and every
+# model source. Scenarios are written side by side, each once however many
+# tests share it.
+declare -A problem=()
+declare -A generated=()
+newest_model=$(ls -t model/*.py | head -n 1)
+for test in "${tests[@]}"; do
+  scenario=$(scenario_of "$test")
+  case_txt=$build/cases/$scenario/case.txt
+  if [[ $test == *_full && $full == 0 ]]; then
+    problem[$test]="$test is a full-size case, run it with --full"
+  elif [[ ! -f tests/cases/$scenario.json ]]; then
+    problem[$test]="no scenario tests/cases/$scenario.json"
+  elif [[ -z ${generated[$scenario]:-} ]]; then
+    generated[$scenario]=1
+    [[ -f $case_txt && $case_txt -nt tests/cases/$scenario.json && $case_txt -nt $newest_model ]] && continue
+    generated[$scenario]=2
+    rm -f "$build/logs/generate_$scenario.exit"
+    ( status=0
+      "$python" -m model.generate "tests/cases/$scenario.json" "$build/cases/$scenario" \
+        > "$build/logs/generate_$scenario.log" 2>&1 || status=$?
+      echo "$status" > "$build/logs/generate_$scenario.exit" ) &
+    while (( $(jobs -rp | wc -l) >= jobs )); do wait -n || true; done
+  fi
+done
+wait
+for test in "${tests[@]}"; do
+  scenario=$(scenario_of "$test")
+  [[ -n ${problem[$test]:-} || ${generated[$scenario]:-} != 2 ]] && continue
+  [[ $(cat "$build/logs/generate_$scenario.exit" 2>/dev/null) == 0 ]] ||
+    problem[$test]="vector generation failed, see $build/logs/generate_$scenario.log"
+done
+[[ $(cat "$build/logs/verilator.exit" 2>/dev/null) == 0 ]] || {
+  tail -n 40 "$build/logs/verilator.log" >&2
+  for test in "${tests[@]}"; do echo "FAIL $test: testbench did not build"; done
+  echo "0 passed, ${#tests[@]} failed"
+  exit 1
+}
 
 # ---------------------------------------------------------------- runs
 # tb_selfcheck runs the smoke test on a copy of its vectors with one expected
@@ -138,7 +162,7 @@ selfcheck_dir=$build/cases/tb_selfcheck$size_suffix
 if [[ " ${tests[*]} " == *" tb_selfcheck "* && -z ${problem[tb_selfcheck]:-} ]]; then
   rm -rf "$selfcheck_dir"
   cp -r "$build/cases/$(scenario_of tb_selfcheck)" "$selfcheck_dir"
-  if ! python3 - "$selfcheck_dir" $selfcheck_frame $selfcheck_word <<'PY'
+  if ! "$python" - "$selfcheck_dir" $selfcheck_frame $selfcheck_word <<'PY'
 import sys
 folder, frame, word = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
 settings = dict(line.split()[:2] for line in open(f"{folder}/case.txt") if line.strip())
@@ -164,7 +188,7 @@ stats_dir=$build/cases/stats_selfcheck
 if [[ " ${tests[*]} " == *" stats_selfcheck "* && -z ${problem[stats_selfcheck]:-} ]]; then
   rm -rf "$stats_dir"
   cp -r "$build/cases/statistics" "$stats_dir"
-  if ! python3 - "$stats_dir" $stats_frame $stats_antenna <<'PY'
+  if ! "$python" - "$stats_dir" $stats_frame $stats_antenna <<'PY'
 import sys
 folder, frame, antenna = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
 lines = open(f"{folder}/statistics_0.hex").read().split()
@@ -196,7 +220,17 @@ declare -A outcome_limits=(
   [loop_delay_step_full]="+follow_deg=1.0 +update_stride=1"
 )
 
+# The loop and statistics tests run longest, so they start first; the
+# summary keeps the listed order.
+run_order=()
 for test in "${tests[@]}"; do
+  [[ $test == loop_* || $test == range_selfcheck || $test == stat* ]] && run_order+=("$test")
+done
+for test in "${tests[@]}"; do
+  [[ $test == loop_* || $test == range_selfcheck || $test == stat* ]] || run_order+=("$test")
+done
+
+for test in "${run_order[@]}"; do
   [[ -n ${problem[$test]:-} ]] && continue
   case_dir=$build/cases/$(scenario_of "$test")
   name=$test
