@@ -25,12 +25,14 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v rtl/cells/ecp5_io_b
 # cache in the build folder, so that a planted fault or a second build
 # compiles only the files that differ. The cache is keyed on the content of
 # each file and its headers; without ccache every build compiles in full.
+# The locale is left out of the key because Python sets LC_CTYPE for the
+# builds it starts, which would keep the planted faults from every hit.
 ifneq ($(shell command -v ccache 2>/dev/null),)
 export OBJCACHE          := ccache
 export CCACHE_BASEDIR    := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 export CCACHE_DIR        := $(CCACHE_BASEDIR)/ccache
 export CCACHE_NOHASHDIR  := 1
-export CCACHE_SLOPPINESS := pch_defines,time_macros,include_file_mtime,include_file_ctime
+export CCACHE_SLOPPINESS := locale,pch_defines,time_macros,include_file_mtime,include_file_ctime
 endif
 
 .PHONY: all test lint model-test pins report-check unit tb tb-full tb-loop-full coverage synth pack unit-util pnr seeds floorplan ooc faults loop-study release clean FORCE \
