@@ -1440,6 +1440,38 @@ Release offset    Latency          Tests
 With the wander the largest latency seen was 1,111.063 ns at offset 160 and
 1,431.063 ns at offset 200. All figures are for short frames.
 
+``make test`` runs its stages side by side, eight at most, and the planted
+faults after them, ten at a time. Every Verilator model is compiled through
+ccache where it is installed, with the cache in the build folder and without
+precompiled headers, which GCC writes differently on every build. A planted
+fault then compiles only the C++ files that its change touches. The locale is
+left out of the cache key, because Python sets LC_CTYPE for the builds it
+starts. The testbench writes its scenarios side by side while the card model
+builds. The stage times of ``make test`` in a clean clone with an empty
+environment are given below, each run with one place-and-route run on the
+machine and the last also with a second card-test run. The middle two ran on
+uncommitted steps between bb0271d and 6f11d51.
+
+===================================  ===========  ===========  ===========
+Run                                  Before the   Planted      Whole run
+                                     faults       faults
+===================================  ===========  ===========  ===========
+bb0271d, stages one after another,   14 min 2 s   17 min 10 s  31 min 12 s
+faults seven at a time
+ccache with precompiled headers,     11 min 45 s  11 min 18 s  23 min 3 s
+stages one after another
+the same, stages side by side,       7 min 39 s   11 min 58 s  19 min 39 s
+faults ten at a time
+b933cfc                              8 min 2 s    7 min 30 s   15 min 32 s
+===================================  ===========  ===========  ===========
+
+In the two middle runs most planted faults built their card model in full,
+up to 8 min with ten builds at once, because the locale and the precompiled
+headers changed the cache key. On b933cfc 16 of the 19 fault builds took 8
+to 87 s. F5, F11 and X2 change the code of the testbench's main process and
+build in full, in about 5 min. CI itself passed on bb0271d in 30 min 19 s,
+on a machine shared with other work.
+
 6.2 Core start with fixed stop delays
 -------------------------------------
 
