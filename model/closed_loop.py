@@ -415,6 +415,7 @@ class Capture:
     busy: bool = False
     seen: object = None
     cal_antenna: int = None
+    cal_state: dict = None
     delay: int = None
     delay_alarm: bool = None
 
@@ -1042,6 +1043,15 @@ class ClosedLoop:
         if outcome == "finish":
             capture.cal = state["calibration"]
             capture.cal_antenna = head
+            _, _, _, power = adapt.last_sums
+            capture.cal_state = {
+                "alarm": adapt.alarm[head].copy(),
+                "delay_alarm": bool(adapt.delay_alarm[head]),
+                "delta": int(adapt.delta[head]),
+                "delay_mu": adapt.delay_mu,
+                "loaded": snapshot.calibration_sums[2] & (power >= adapt.p_threshold),
+                "before": [r.word() for r in snapshot.calibration[head]],
+            }
         self._push(end, self._end, n, self.epoch, state)
 
     def _end(self, n, epoch, state):
@@ -1272,7 +1282,7 @@ class ClosedLoop:
 # ---------------------------------------------------------------- expectations
 
 EXPECT_KEYS = {"calibrated", "converged", "alarm_antennas", "alarm_subbands", "static_error", "held",
-               "written_in_update", "delay_alarm_antennas", "delay_ns", "in_range"}
+               "written_in_update", "delay_alarm_antennas", "delay_ns", "in_range", "kept_at_calibration"}
 
 
 def check_expectations(loop, expect):
@@ -1329,6 +1339,8 @@ def check_expectations(loop, expect):
             if db > adaptation.AMPLITUDE_LIMIT_DB + 2e-4 or deg > adaptation.PHASE_LIMIT_DEG + 2e-3:
                 raise LoopError(f"update of symbol {capture.symbol} wrote a correction at {db:.4f} dB "
                                 f"{deg:.3f} degrees, outside the clamp's range")
+    for antenna, alarmed, empty in expect.get("kept_at_calibration", []):
+        check_kept_at_calibration(loop, antenna, sorted(alarmed), sorted(empty))
     if "static_error" in expect:
         limit_db, limit_deg = expect["static_error"]
         theta = fixed.to_complex(published.correction) / forward.UNITY_CORRECTION
@@ -1350,6 +1362,41 @@ def check_expectations(loop, expect):
                 raise LoopError(f"antenna {antenna} moved {error_db:.3f} dB {error_deg:.2f} degrees "
                                 f"from its corrections at calibration, beyond {limit_db} dB "
                                 f"{limit_deg} degrees")
+
+
+def check_kept_at_calibration(loop, antenna, alarmed, empty):
+    # last calibration of the antenna, with the delay term running
+    finishes = [c for n, c in sorted(loop.captures.items())
+                if c.outcome == "finish" and c.cal_antenna == antenna]
+    if not finishes:
+        raise LoopError(f"no calibration formed K of antenna {antenna}")
+    capture = finishes[-1]
+    state = capture.cal_state
+    where = f"when K of antenna {antenna} is formed at symbol {capture.symbol}"
+    seen = np.flatnonzero(state["alarm"]).tolist()
+    if seen != alarmed:
+        raise LoopError(f"subband alarms {seen} {where}, expected {alarmed}")
+    if state["delay_alarm"]:
+        raise LoopError(f"delay alarm set {where}, expected clear")
+    if state["delay_mu"] == 0 or state["delta"] == 0:
+        raise LoopError(f"DELAY_MU {state['delay_mu']} and delta {state['delta']} {where}, "
+                        "expected both nonzero")
+    low = np.flatnonzero(~state["loaded"]).tolist()
+    if low != empty:
+        raise LoopError(f"subbands {low} below P_THRESHOLD {where}, expected {empty}")
+
+    kept = [s for s in range(adaptation.SUBBANDS) if capture.cal[s] == state["before"][s]]
+    wanted = sorted(set(alarmed) | set(empty))
+    if kept != wanted:
+        raise LoopError(f"subbands {kept} keep K {where}, expected {wanted}")
+
+    # an alarmed subband with an empty neighbour and a replaced one
+    sides = [((s - 1) % adaptation.SUBBANDS, (s + 1) % adaptation.SUBBANDS) for s in alarmed]
+    if not any((low_side in empty) != (high_side in empty)
+               and low_side not in alarmed and high_side not in alarmed
+               for low_side, high_side in sides):
+        raise LoopError(f"no subband in alarm of antenna {antenna} lies between an empty subband and "
+                        "one that takes a new K")
 
 
 # ---------------------------------------------------------------- scenario entry

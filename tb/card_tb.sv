@@ -3324,11 +3324,16 @@ module card_tb;
   // at least least_alone entries must be kept by their own alarm between two
   // replaced ones. Subbands 15 and 0 count as neighbours, so that a hold
   // whose subband index wraps is caught too.
-  function automatic void check_calibration_kept(bit judge, int least_alone);
+  // With least_beside of 0 or more, no entry may be kept by a delay alarm,
+  // and at least least_beside entries must be kept by their own alarm with
+  // an empty subband on one side, which keeps its entry, a replaced one on
+  // the other, and DELAY of the antenna nonzero when K is formed.
+  function automatic void check_calibration_kept(bit judge, int least_alone, int least_beside);
     RegisterTimeline status = timelines[int'(REG_LMS_STATUS)];
     int kept = 0;
     int kept_by_delay = 0;
     int kept_alone = 0;
+    int kept_beside = 0;
     int replaced = 0;
     int unchanged = 0;
     int entry_reads = 0;
@@ -3347,10 +3352,12 @@ module card_tb;
         int          alarm_address = int'(REG_CORR_ALARM) + a;
         longint      formed = outcomes[k].end_ps;
         logic [31:0] alarms;
+        logic [31:0] delta = '0;
         if (outcomes[k].outcome != "finish" || formed <= from || formed > ending) continue;
         alarms = timelines[alarm_address].at(formed);
-        $display("calibration: antenna %0d forms K at %0d ps of model time with CORR_ALARM %05x", a, formed,
-                 alarms);
+        if (timelines.exists(int'(REG_DELAY) + a)) delta = timelines[int'(REG_DELAY) + a].at(formed);
+        $display("calibration: antenna %0d forms K at %0d ps of model time with CORR_ALARM %05x and DELAY %08x", a,
+                 formed, alarms, delta);
 
         for (int s = 0; s < SUBBANDS; s++) begin
           int          address = int'(REG_CALIBRATION) + 16 * a + s;
@@ -3363,6 +3370,17 @@ module card_tb;
             if ((alarms & CORR_ALARM_DELAY) != 0) kept_by_delay++;
             else if (!alarms[below] && !alarms[above] && !subband_empty(outcomes[k].symbol, below)
                      && !subband_empty(outcomes[k].symbol, above)) kept_alone++;
+            else if (!alarms[below] && !alarms[above] && delta != '0
+                     && subband_empty(outcomes[k].symbol, below) != subband_empty(outcomes[k].symbol, above)) begin
+              int empty_subband = subband_empty(outcomes[k].symbol, below) ? below : above;
+              int empty_address = int'(REG_CALIBRATION) + 16 * a + empty_subband;
+              kept_beside++;
+              $display("calibration: antenna %0d subband %0d keeps K beside empty subband %0d, whose entry is %08x before and %08x after",
+                       a, s, empty_subband, timelines[empty_address].at(from), timelines[empty_address].at(ending));
+              if (judge && least_beside >= 0 && timelines[empty_address].at(ending) != timelines[empty_address].at(from))
+                fail($sformatf("CALIBRATION entry %0d of an empty subband changed from %08x to %08x in the model's calibration from %0d ps",
+                               16 * a + empty_subband, timelines[empty_address].at(from), timelines[empty_address].at(ending), from));
+            end
             reason = alarms[s] ? "its alarm" : "the delay alarm";
             $display("calibration: antenna %0d subband %0d keeps K for %s, %08x before the calibration, %08x after it", a, s, reason,
                      old_entry, new_entry);
@@ -3404,14 +3422,17 @@ module card_tb;
     end
     $display("calibration: %0d entries kept for a set alarm, %0d read back after the calibration, %0d CORR_ALARM reads after it, %0d entries replaced of which %0d unchanged",
              kept, entry_reads, alarm_reads, replaced, unchanged);
-    $display("calibration: %0d entries kept with a delay alarm set, %0d by their own alarm between two replaced entries",
-             kept_by_delay, kept_alone);
+    $display("calibration: %0d entries kept with a delay alarm set, %0d by their own alarm between two replaced entries, %0d beside an empty subband with DELAY nonzero",
+             kept_by_delay, kept_alone, kept_beside);
     if (!judge) return;
-    if (least_alone >= 0 && kept_by_delay > 0)
+    if ((least_alone >= 0 || least_beside >= 0) && kept_by_delay > 0)
       fail($sformatf("%0d CALIBRATION entries kept with a delay alarm set, none expected", kept_by_delay));
     if (least_alone >= 0 && kept_alone < least_alone)
       fail($sformatf("%0d CALIBRATION entries kept by their own alarm between two replaced entries, at least %0d expected",
                      kept_alone, least_alone));
+    if (least_beside >= 0 && kept_beside < least_beside)
+      fail($sformatf("%0d CALIBRATION entries kept by their own alarm beside an empty subband with DELAY nonzero, at least %0d expected",
+                     kept_beside, least_beside));
     if (kept == 0 || entry_reads == 0 || alarm_reads == 0)
       fail("calibration kept check without an entry kept for a set alarm and read back after the calibration");
     if (unchanged > 0)
@@ -3424,6 +3445,7 @@ module card_tb;
     int first;
     int alarms;
     int alone;
+    int beside;
     bit has_empty = 1'b0;
     bit has_delay = 1'b0;
     foreach (events[i]) begin
@@ -3439,7 +3461,8 @@ module card_tb;
     check_step(real_plusarg("step_deg", 0.0), $value$plusargs("step_from=%d", first) ? first : 0);
     if ($value$plusargs("update_stride=%d", stride)) check_rotation(stride);
     check_calibration_kept($test$plusargs("calibration_kept"),
-                           $value$plusargs("calibration_kept_alone=%d", alone) ? alone : -1);
+                           $value$plusargs("calibration_kept_alone=%d", alone) ? alone : -1,
+                           $value$plusargs("calibration_kept_beside_empty=%d", beside) ? beside : -1);
     check_irq($test$plusargs("irq_states"));
   endfunction
 

@@ -37,7 +37,7 @@ all_tests=(smoke latency_resets link_loss_mute spi_weights_commit commit_phase_s
            layer_skew_limit obs_skew_limit skew_selfcheck range_selfcheck
            loop_delay_step loop_delay_off loop_delay_limit loop_delay_switch loop_delay_clamp
            loop_delay_calibration loop_delay_freeze loop_delay_transfer_resets loop_updates_rotate
-           loop_fold_batch loop_delay_alarm loop_calibration_alarm)
+           loop_fold_batch loop_delay_alarm loop_calibration_alarm loop_calibration_alarm_delay)
 size_suffix=
 frame_define=-DSHORT_FRAMES
 model_dir=$build/obj
@@ -213,6 +213,7 @@ declare -A outcome_limits=(
   [loop_delay_clamp]="+min_at_limit=4"
   [loop_delay_calibration]="+step_deg=1.5 +step_from=780 +calibration_delay_alarms=40 +calibration_kept"
   [loop_calibration_alarm]="+step_deg=1.5 +step_from=780 +calibration_kept +calibration_kept_alone=4"
+  [loop_calibration_alarm_delay]="+step_deg=1.5 +step_from=780 +calibration_kept +calibration_kept_alone=1 +calibration_kept_beside_empty=2"
   [loop_updates_rotate]="+update_stride=5"
   [loop_fold_batch]="+fold_batch_sweep"
   [loop_delay_alarm]="+irq_states"
