@@ -409,7 +409,11 @@ D7   A calibration in service took K from the      Serious   A calibration keeps
      clamp, still needing more than 20°, lost its            antenna whose delay alarm is set, so the                  fails on the release 1.1 rule),
      alarm at the next update (antenna 6 of                  need is still measured and the alarm stays.               loop_calibration_alarm (fails
      loop_delay_calibration).                                                                                          with the hold from the next
-                                                                                                                       subband, X6); model tests
+                                                                                                                       subband, X6),
+                                                                                                                       loop_calibration_alarm_delay
+                                                                                                                       (kept with the delay term on and
+                                                                                                                       beside empty subbands); model
+                                                                                                                       tests
 D8   Each turn of a subband that is not updated    Serious   A turn applies T with bit 0 set and carries   7.7.4       loop study, long-empty bench with  pass, f65a6c3
      left a mean error of a quarter unit of angle            the rest, which cancels the half unit left                subbands 0 and 15 and with 7 and
      (0.09° per 1,000 turns) and 1.3 ppm of                  by the rotation, and x0 of a turn is                      8 empty, and the turn chains;

@@ -393,6 +393,14 @@ The model then refuses the case unless every write of those registers reaches
 dsp while the engine runs an update, so that a test of a write during an
 update cannot drift off the update when the case changes.
 
+In the same way, ``kept_at_calibration`` names an antenna with its alarmed and
+its empty subbands. The model refuses the case unless, when the last
+calibration forms K of that antenna, exactly those subband alarms are set,
+the delay alarm is clear, DELAY_MU and delta are nonzero, exactly the empty
+subbands were below P_THRESHOLD in one of the eight captures, exactly the
+alarmed and empty subbands keep their K, and at least one alarmed subband lies
+between an empty subband and one that takes a new K.
+
 3.2.4 Checks
 ~~~~~~~~~~~~
 
@@ -622,7 +630,7 @@ calibration alarms  +calibration_delay   The delay alarms, one bit per antenna, 
                     _alarms=h            start of every calibration after the first.
 calibration kept    +calibration_kept,   When a calibration forms K of an antenna, every
                     +calibration_kept    subband whose CORR_ALARM bit is set, and every
-                    _alone=n             subband when its delay alarm is set, keeps its
+                    _alone=n,            subband when its delay alarm is set, keeps its
                                          CALIBRATION entry in registers.txt and in every read
                                          of the entry after the calibration. Those CORR_ALARM
                                          bits stay set in every later update of the antenna
@@ -635,6 +643,12 @@ calibration kept    +calibration_kept,   When a calibration forms K of an antenn
                                          sides take a new entry. Subbands 15 and 0 count as
                                          neighbours, so that a hold whose subband index wraps
                                          is caught too.
+                    +calibration_kept    With m, no entry may be kept by a delay alarm either,
+                    _beside_empty=m      and at least m entries must be kept by their own
+                                         alarm while DELAY of the antenna is nonzero, with
+                                         an empty subband on one side, whose entry must stay
+                                         as it was, and a subband taking a new entry on the
+                                         other.
 interrupt           +irq_states          In every case that publishes ALARM, every 500 ns
                                          outside 2 µs of a change of bit 8 in registers.txt
                                          and outside an ALARM_MASK write, and while the mask
@@ -647,45 +661,51 @@ interrupt           +irq_states          In every case that publishes ALARM, eve
 The limits that run_tests.sh gives are listed in the following table with
 their reason.
 
-==========================  ==============================  ===============================================
-Test                        Limits                          Reason
-==========================  ==============================  ===============================================
-loop_delay_step,            follow 1°                       the figure of the Beamforming and Equalizer
-loop_delay_step_full                                        Card, Design Review, finding D1
-loop_delay_off              follow beyond 5°                without the term the returning subbands of
-                                                            antenna 3 keep the phase they had before the
-                                                            2.5 ns step, 9.4° from the need at subband 15
-loop_delay_limit            settle 1.7°                     the noise of the settled figure over five noise
-                                                            seeds (section 3.2.9)
-loop_delay_switch           step 2.8°                       one update's turn at DELAY_MU 3 is at most
-                                                            7.5 (1/4 x 1.27° + 0.044°) = 2.71° for the
-                                                            2.5 ns slope, the last term being a turn
-                                                            below TURN_MIN carried from the update
-                                                            before. The loaded subbands step by less
-                                                            than 0.3°. The whole slope at once would be
-                                                            9.5°.
-loop_delay_clamp            limit 4                         the two empty subbands reach the clamp in at
-                                                            least two updates
-loop_delay_calibration      step 1.5° from symbol 780,      the loop has settled before the calibration at
-                            alarms 40, calibration kept     frame 800, and a return towards unity would
-                                                            step by several degrees. Antenna 6 is beyond
-                                                            DELAY_LIMIT, so its delay alarm and the alarms
-                                                            of subbands 1 and 14 are set when its K is
-                                                            formed, and the case reads its 16 entries
-                                                            before the calibration
-loop_calibration_alarm      step 1.5° from symbol 780,      as for loop_delay_calibration. The case steps
-                            calibration kept, 4 kept        subbands 5 and 15 of antenna 2 and 0 and 9 of
-                            alone                           antenna 5 beyond the range with the delay term
-                                                            off, and each has both neighbours in range
-loop_delay_alarm            interrupt states                the case sets bit 8 with the mask clear, unmasks
-                                                            it, clears it and sets it again
-loop_updates_rotate         stride 5                        an update of 1,600 dsp cycles takes one capture
-                                                            in five at 360 dsp cycles a symbol
-                                                            (specification 7.5)
-loop_step_full,             stride 1                        an update ends 471 cycles before the next
-loop_delay_step_full                                        capture's busy check at full size (design
-                                                            review finding D2)
-==========================  ==============================  ===============================================
+============================  ==============================  ===============================================
+Test                          Limits                          Reason
+============================  ==============================  ===============================================
+loop_delay_step,              follow 1°                       the figure of the Beamforming and Equalizer
+loop_delay_step_full                                          Card, Design Review, finding D1
+loop_delay_off                follow beyond 5°                without the term the returning subbands of
+                                                              antenna 3 keep the phase they had before the
+                                                              2.5 ns step, 9.4° from the need at subband 15
+loop_delay_limit              settle 1.7°                     the noise of the settled figure over five noise
+                                                              seeds (section 3.2.9)
+loop_delay_switch             step 2.8°                       one update's turn at DELAY_MU 3 is at most
+                                                              7.5 (1/4 x 1.27° + 0.044°) = 2.71° for the
+                                                              2.5 ns slope, the last term being a turn
+                                                              below TURN_MIN carried from the update
+                                                              before. The loaded subbands step by less
+                                                              than 0.3°. The whole slope at once would be
+                                                              9.5°.
+loop_delay_clamp              limit 4                         the two empty subbands reach the clamp in at
+                                                              least two updates
+loop_delay_calibration        step 1.5° from symbol 780,      the loop has settled before the calibration at
+                              alarms 40, calibration kept     frame 800, and a return towards unity would
+                                                              step by several degrees. Antenna 6 is beyond
+                                                              DELAY_LIMIT, so its delay alarm and the alarms
+                                                              of subbands 1 and 14 are set when its K is
+                                                              formed, and the case reads its 16 entries
+                                                              before the calibration
+loop_calibration_alarm        step 1.5° from symbol 780,      as for loop_delay_calibration. The case steps
+                              calibration kept, 4 kept        subbands 5 and 15 of antenna 2 and 0 and 9 of
+                              alone                           antenna 5 beyond the range with the delay term
+                                                              off, and each has both neighbours in range
+loop_calibration_alarm_delay  step 1.5° from symbol 780,      as for loop_delay_calibration. The case delays
+                              calibration kept, 1 kept        antenna 3 by 2.5 ns, within DELAY_LIMIT, and
+                              alone, 2 kept beside an empty   steps its subbands 3, 8 and 11 beyond the range
+                              subband                         with subbands 7 and 12 empty. Subband 3 has
+                                                              both neighbours in range, 8 and 11 an empty
+                                                              neighbour on one side (section 6.14)
+loop_delay_alarm              interrupt states                the case sets bit 8 with the mask clear, unmasks
+                                                              it, clears it and sets it again
+loop_updates_rotate           stride 5                        an update of 1,600 dsp cycles takes one capture
+                                                              in five at 360 dsp cycles a symbol
+                                                              (specification 7.5)
+loop_step_full,               stride 1                        an update ends 471 cycles before the next
+loop_delay_step_full                                          capture's busy check at full size (design
+                                                              review finding D2)
+============================  ==============================  ===============================================
 
 3.2.9 Settle limit of loop_delay_limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1262,69 +1282,77 @@ for bit, range-tests every correction written into the fold's table (section
 The short cases step the chains by 2.5 and 6.25 ns, which give the phase per
 subband of 2 and 5 ns at full size (section 3.2.8).
 
-==========================  ==============================  ==============================  ============  ========  ==============
-Test                        Drives                          Checks                          Section       Findings  Status
-==========================  ==============================  ==============================  ============  ========  ==============
-range_selfcheck             loop_clamp with the range       the range check names a         4.1           D3        pass
-                            narrowed by 0.05 dB and 0.05°   clamped correction
-loop_delay_step             DELAY_MU 3, subbands 0, 7 and   every frame and transfer bit    7.7           D1, D3    pass
-                            15 empty, antenna 3 delayed by  for bit, delta 2.5 ns within
-                            2.5 ns, subbands 0 and 15       0.2 ns, subbands 0 and 15
-                            loaded again, 1,260 frames      within 1° of their need on
-                                                            return
-loop_delay_off              as loop_delay_step with         every frame and transfer bit    7.7           D1        pass
-                            DELAY_MU 0                      for bit, DELAY 0, every delay
-                                                            word zero, no delay alarm,
-                                                            subbands 0 and 15 beyond 5° on
-                                                            return
-loop_delay_limit            mu 1/2, DELAY_MU 2, antenna 2   needs within ±19.5° met within  7.7.2 to      D1, D3    pass
-                            at -10°, then subbands 14 and   1° without alarm, alarms        7.7.4
-                            15 empty and a 3.5 ns drift,    beyond ±20.5°, delay alarm of
-                            antenna 5 delayed by 7 ns,      antenna 5 only, ALARM bit 8,
-                            beyond DELAY_LIMIT, 1,600       delta at the limit, every
-                            frames                          correction in range
-loop_delay_switch           term off, subbands 0, 1, 14     no correction step beyond       7.7           D1        pass
-                            and 15 empty, 2.5 ns drift on   2.8°, delta held once the term
-                            antenna 6, DELAY_MU 3 then 0    is off
-                            in service, 1,200 frames
-loop_delay_clamp            mu 1/2, 7° step on antenna 1,   the turned subbands clamped at  7.7.4         D3        pass
-                            subbands 14 and 15 empty, 4 ns  20° with their alarms kept,
-                            drift, 1,160 frames             every correction in range
-loop_delay_calibration      antenna 2 at 2.5 ns, antenna 6  delta, pending turn and delay   7.3.3, 7.7.3  \-        pass, ab82810
-                            at 6.25 ns, calibration in      alarms kept through it, no                                (section
-                            service with LMS on, the 16     step beyond 1.5° after it,                                6.10)
-                            entries of antenna 6 read       the entries of antenna 6 kept
-                            before it, 1,400 frames         and its alarms still set
-loop_delay_alarm            mu 1/2, DELAY_MU 2, antenna 5   ALARM bit 8 and irq_n with the  7.7.3, 10.2   \-        pass
-                            stepped by 7 ns and back and    bit masked and unmasked, set                              (section
-                            by 7 ns again, ALARM_MASK bit   and cleared, host clears kept                             6.10)
-                            8 set and cleared, two host     while a delay alarm is set,
-                            clears of bit 8, 1,000 frames   every frame and transfer bit
-                                                            for bit
-loop_delay_freeze           antenna 3 delayed while delta   no update from a flagged        7.5           \-        pass
-                            moves, DPD flag with a further  capture, nothing changes while
-                            1 ns, observation clock stop,   frozen, resume on the first
-                            900 frames                      clean capture
-loop_delay_transfer_resets  as loop_transfer_resets with    as loop_transfer_resets, and    7.6, 7.7.5    S17       pass
-                            the term on and a nonzero       the delay words of mirror and
-                            delay word in every transfer,   dsp copy agree and end as the
-                            1,126 frames                    model's
-loop_updates_rotate         DELAY_MU 3, antenna 4 delayed,  updates 5 symbols apart, every  7.5, 7.6      D2        pass
-                            subbands 3 and 12 empty, 720    antenna's UPDATES advances
-                            frames
-loop_delay_step_full        full-size frames, 80 µs         within 1° on return, every      7.7           D1, D2    pass, outside CI
-                            return, DELAY_MU 5, antenna 2   capture updated, none busy
-                            delayed by 2 ns, subbands 0, 7
-                            and 15 empty, 960 frames,
-                            outside CI
-==========================  ==============================  ==============================  ============  ========  ==============
+============================  ==============================  ==============================  ============  ========  ==============
+Test                          Drives                          Checks                          Section       Findings  Status
+============================  ==============================  ==============================  ============  ========  ==============
+range_selfcheck               loop_clamp with the range       the range check names a         4.1           D3        pass
+                              narrowed by 0.05 dB and 0.05°   clamped correction
+loop_delay_step               DELAY_MU 3, subbands 0, 7 and   every frame and transfer bit    7.7           D1, D3    pass
+                              15 empty, antenna 3 delayed by  for bit, delta 2.5 ns within
+                              2.5 ns, subbands 0 and 15       0.2 ns, subbands 0 and 15
+                              loaded again, 1,260 frames      within 1° of their need on
+                                                              return
+loop_delay_off                as loop_delay_step with         every frame and transfer bit    7.7           D1        pass
+                              DELAY_MU 0                      for bit, DELAY 0, every delay
+                                                              word zero, no delay alarm,
+                                                              subbands 0 and 15 beyond 5° on
+                                                              return
+loop_delay_limit              mu 1/2, DELAY_MU 2, antenna 2   needs within ±19.5° met within  7.7.2 to      D1, D3    pass
+                              at -10°, then subbands 14 and   1° without alarm, alarms        7.7.4
+                              15 empty and a 3.5 ns drift,    beyond ±20.5°, delay alarm of
+                              antenna 5 delayed by 7 ns,      antenna 5 only, ALARM bit 8,
+                              beyond DELAY_LIMIT, 1,600       delta at the limit, every
+                              frames                          correction in range
+loop_delay_switch             term off, subbands 0, 1, 14     no correction step beyond       7.7           D1        pass
+                              and 15 empty, 2.5 ns drift on   2.8°, delta held once the term
+                              antenna 6, DELAY_MU 3 then 0    is off
+                              in service, 1,200 frames
+loop_delay_clamp              mu 1/2, 7° step on antenna 1,   the turned subbands clamped at  7.7.4         D3        pass
+                              subbands 14 and 15 empty, 4 ns  20° with their alarms kept,
+                              drift, 1,160 frames             every correction in range
+loop_delay_calibration        antenna 2 at 2.5 ns, antenna 6  delta, pending turn and delay   7.3.3, 7.7.3  \-        pass, ab82810
+                              at 6.25 ns, calibration in      alarms kept through it, no                                (section
+                              service with LMS on, the 16     step beyond 1.5° after it,                                6.10)
+                              entries of antenna 6 read       the entries of antenna 6 kept
+                              before it, 1,400 frames         and its alarms still set
+loop_calibration_alarm_delay  mu 1/2, DELAY_MU 2, antenna 3   the three alarmed subbands      7.3.3, 7.7    D7        pass, 4334d8c
+                              at 2.5 ns with subbands 3, 8    keep K, 8 and 11 beside an                                (section
+                              and 11 beyond the range,        empty subband that keeps K and                            6.14)
+                              subbands 7 and 12 empty, its    a neighbour that takes a new
+                              16 entries read, calibration    K, alarms still set, no delay
+                              in service with LMS on, 1,480   alarm, no step beyond 1.5°,
+                              frames                          every frame and transfer bit
+                                                              for bit
+loop_delay_alarm              mu 1/2, DELAY_MU 2, antenna 5   ALARM bit 8 and irq_n with the  7.7.3, 10.2   \-        pass
+                              stepped by 7 ns and back and    bit masked and unmasked, set                              (section
+                              by 7 ns again, ALARM_MASK bit   and cleared, host clears kept                             6.10)
+                              8 set and cleared, two host     while a delay alarm is set,
+                              clears of bit 8, 1,000 frames   every frame and transfer bit
+                                                              for bit
+loop_delay_freeze             antenna 3 delayed while delta   no update from a flagged        7.5           \-        pass
+                              moves, DPD flag with a further  capture, nothing changes while
+                              1 ns, observation clock stop,   frozen, resume on the first
+                              900 frames                      clean capture
+loop_delay_transfer_resets    as loop_transfer_resets with    as loop_transfer_resets, and    7.6, 7.7.5    S17       pass
+                              the term on and a nonzero       the delay words of mirror and
+                              delay word in every transfer,   dsp copy agree and end as the
+                              1,126 frames                    model's
+loop_updates_rotate           DELAY_MU 3, antenna 4 delayed,  updates 5 symbols apart, every  7.5, 7.6      D2        pass
+                              subbands 3 and 12 empty, 720    antenna's UPDATES advances
+                              frames
+loop_delay_step_full          full-size frames, 80 µs         within 1° on return, every      7.7           D1, D2    pass, outside CI
+                              return, DELAY_MU 5, antenna 2   capture updated, none busy
+                              delayed by 2 ns, subbands 0, 7
+                              and 15 empty, 960 frames,
+                              outside CI
+============================  ==============================  ==============================  ============  ========  ==============
 
 DELAY_MU 3 (mu_d = 1/4) is used in most short cases and DELAY_MU 2 in
-loop_delay_limit, loop_delay_clamp and loop_delay_calibration, so that delta
-settles within the frames that CI can spend, while the loop study chose
-DELAY_MU 5 (mu_d = 1/16) with TURN_MIN 128 for service. The full-size case
-runs at DELAY_MU 5. loop_delay_limit, loop_delay_clamp and
-loop_delay_calibration run at mu 1/2 for the same reason. All but
+loop_delay_limit, loop_delay_clamp, loop_delay_calibration and
+loop_calibration_alarm_delay, so that delta settles within the frames that CI
+can spend, while the loop study chose DELAY_MU 5 (mu_d = 1/16) with TURN_MIN
+128 for service. The full-size case runs at DELAY_MU 5. Those four short
+cases run at mu 1/2 for the same reason. All but
 loop_delay_transfer_resets and loop_updates_rotate give the observation path
 an SNR of 50 dB, as loop_clamp does.
 
@@ -2251,6 +2279,128 @@ expected``. In the model a hold read from the next subband makes the case
 fail its expected alarms (model test
 test_calibration_alarm_case_fails_on_a_hold_from_the_next_subband).
 
+6.14 Calibration kept with the delay term on
+--------------------------------------------
+
+loop_calibration_alarm_delay keeps K by subband alarms while the delay term
+runs, and beside empty subbands. After the first calibration the case runs at
+mu 1/2 and DELAY_MU 2. At frame 540 subbands 7 and 12 go empty on every
+antenna, antenna 3 is delayed by 2.5 ns, within DELAY_LIMIT (5.267 ns at short
+frames), and ``frontend_subband_step`` takes three of its subbands beyond the
+correction range. The subbands of antenna 3 that the calibration at frame 800
+holds are listed below with their neighbours.
+
+=======  ========  =====  ==========================================
+Subband  Step      State  Neighbours
+=======  ========  =====  ==========================================
+3        +30°      alarm  2 and 4 loaded, each taking a new K
+7        \-        empty  6 loaded, taking a new K, and 8 in alarm
+8        +2.5 dB   alarm  7 empty, keeping its K, and 9 taking a new K
+11       -2.5 dB   alarm  10 taking a new K, and 12 empty, keeping its K
+12       \-        empty  11 in alarm, and 13 loaded, taking a new K
+=======  ========  =====  ==========================================
+
+The model refuses the case unless this pattern holds when the calibration
+forms K of antenna 3 (``kept_at_calibration``, section 3.2.3), with its delay
+alarm clear and delta nonzero. At the end it also requires the alarms of
+those three subbands alone, no delay alarm and delta of antenna 3 within
+0.5 ns of 2.5 ns. At mu_d = 1/2 delta follows the slope of single captures
+closely, and over seeds 32 to 38 the case ended between 1.99 and 2.89 ns, so
+the tolerance is twice that of loop_delay_calibration. Seed 33 is used,
+because on seed 32 one replaced entry of antenna 2 came out equal to its old
+value, which the calibration kept check fails as a K that was not replaced.
+
+The 16 CALIBRATION entries of antenna 3 are read at frames 600 to 675, its
+CORR_ALARM and DELAY at frames 770 and 775 and again at frames 1,440 and
+1,445. run_tests.sh gives +step_deg=1.5 +step_from=780 +calibration_kept
++calibration_kept_alone=1 +calibration_kept_beside_empty=2 (section 3.2.8).
+The last option was added for this test, since calibration_kept_alone counts
+only entries between two replaced ones and does not look at DELAY.
+
+``PYTHON=/usr/bin/python3 JOBS=5 tb/run_tests.sh build/tb`` on commit 4334d8c,
+with loop_calibration_alarm_delay, loop_calibration_alarm,
+loop_delay_calibration, loop_empty_subbands, loop_calibration and
+loop_recalibration named, gave ``6 passed, 0 failed`` in 3 min 56 s, the card
+model being rebuilt from the compiler cache in 12.5 s. The model tests gave
+228 passed. The rest of the card tests were not run. loop_calibration_alarm
+and loop_delay_calibration gave the figures of section 6.13 again, with no
+entry kept beside an empty subband. The figures of the new test are given
+below, with the wall time of the test alone at five tests side by side.
+
+============================  ======  =========  =====  ===========================================
+Test                          Frames  Transfers  Time   Figures
+============================  ======  =========  =====  ===========================================
+loop_calibration_alarm_delay  1,480   87         144 s  CORR_ALARM 00908 and DELAY 00000ee7 (1.31°
+                                                        per subband, 2.59 ns) when K of antenna 3
+                                                        is formed, no delay alarm at either
+                                                        calibration, 3 entries kept by their own
+                                                        alarm, 1 of them between two replaced ones
+                                                        and 2 beside an empty subband, 237
+                                                        replaced and every one changed, 3 kept
+                                                        entries and 6 CORR_ALARM reads judged
+                                                        after the calibration, largest step after
+                                                        symbol 780 0.719° (antenna 3, subband 2),
+                                                        87 delay words, 948 register reads
+============================  ======  =========  =====  ===========================================
+
+The test was run on the two bad holds, each in a scratch copy of the tree of
+commit 4334d8c made with ``git archive``, and failed on both, as listed
+below. As in section 6.13, the first failure came from the bit-for-bit
+comparison with the model.
+
+===============================================  ===========================================
+Bad input                                        First failure
+===============================================  ===========================================
+hold tied to 0, so that the calibration          correction transfer 57 at 5491988000 ps,
+replaces every loaded K (the rule of release     antenna 3 subband 3: expected I 0ec15 Q
+1.1)                                             3aa14, seen I 0ebe9 Q 3aa44 (symbol 1331)
+                                                 (and 177 more)
+hold read from the next subband's alarm          read of CALIBRATION entry 58 at 4903601497
+(``alarm_copy[subband + 4'd1]``)                 ps gave c73feab4, the model has c7426ac1 (0
+                                                 changes within 2 us) (and 185 more)
+===============================================  ===========================================
+
+With the hold tied to 0 the three alarmed subbands take a K formed with
+their corrections at the clamp, so the first update of antenna 3 after the
+calibration (symbol 1331) writes other corrections. Its delay word differs
+as well (``antenna 3 00f800097, the model's update has antenna 3
+00f9e00b5``), because the needs of those subbands enter the pair sum. Entry
+58 is subband 10 of antenna 3, which the hold from the next subband keeps by
+the alarm of subband 11, read in rotation 664 µs after its K was formed.
+That hold also replaces the K of subbands 8 and 11, whose next subbands are
+9 (loaded) and 12 (empty). With either fault the calibration kept check
+failed on the kept entries, for example ``read of CALIBRATION entry 56 at
+9527437497 ps of model time gave c66864d7, c6948446 before the calibration,
+with its alarm set``, and on every CORR_ALARM read of antenna 3 after the
+calibration.
+
+Both holds also fail loop_calibration_alarm, as in section 6.13. Its run
+with the card model of each scratch copy gave the same first failures as
+there, so the new test catches no fault that a present test misses, and no
+directed fault was added for it.
+
+The new option was run once on three bad inputs with the built testbench,
+and failed on each:
+
+* loop_calibration_alarm with +calibration_kept_beside_empty=1: ``0
+  CALIBRATION entries kept by their own alarm beside an empty subband with
+  DELAY nonzero, at least 1 expected``.
+* loop_calibration_alarm_delay with +calibration_kept_beside_empty=3: ``2
+  CALIBRATION entries kept by their own alarm beside an empty subband with
+  DELAY nonzero, at least 3 expected``.
+* loop_calibration_alarm_delay on a copy of its case in which the model's
+  entry of subband 7 of antenna 3 changes at the calibration (c59c3f0e to
+  c59c3f0f in registers.txt): ``CALIBRATION entry 55 of an empty subband
+  changed from c59c3f0e to c59c3f0f in the model's calibration from
+  3208560000 ps``, after the register reads of that entry had failed.
+
+The model tests of test_calibration_alarm_delay.py check the pattern at the
+calibration, the kept and replaced entries of every antenna and the alarms
+at the end. They refuse the pattern with an alarm, an empty subband or the
+delay term taken away, and show that a hold from the next subband and a hold
+tied to 0 each fail both ``kept_at_calibration`` and the expected alarms at
+the end (subbands 3 and 11 still in alarm, 8 cleared).
+
 7 Planted Faults
 ================
 
@@ -2501,9 +2651,14 @@ The following are not covered by any run.
 * A calibration keeps K of a subband in alarm and of every subband of an
   antenna in delay alarm (Specification, section 7.3.3). At the pins
   loop_delay_calibration holds every subband of antenna 6 by its delay
-  alarm, and loop_calibration_alarm holds four subbands by their own alarms
-  with the delay term off (section 6.13). No card test keeps K by a subband
-  alarm while the delay term runs, or beside an empty subband. The delay
+  alarm, loop_calibration_alarm holds four subbands by their own alarms
+  with the delay term off (section 6.13), and loop_calibration_alarm_delay
+  holds three with the term on, two of them beside an empty subband
+  (section 6.14). In every case the empty subbands are empty in all eight
+  captures, so a subband that falls below P_THRESHOLD in only some of them
+  keeps its K in the model tests alone, and the calibration kept check
+  takes a subband as empty from the case's empty_subbands events, not from
+  P. No card test holds two adjacent subbands by their own alarms. The delay
   alarm right after calibrating a chain whose slope is at DELAY_LIMIT is
   decided by noise, and a calibration before the loop has settled takes the
   slope in force into K, so delta then measures from there. The tests judge

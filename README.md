@@ -87,9 +87,9 @@ when this was written (Place and Route of the Card, Record, section 22).
 Seeds 1 to 3 meet every clock with the 5 % aim. Without seed 4 release
 1.2 is not closed, and release 1.1 (9cf5215) stays the release. A second checkout of
 28d9c22 gave the same bitstream for seed 2. Every figure below comes from that run unless its row names
-another commit or run. The commits after 28d9c22 add a card test, its
-model event and fault, and records, with no change to the RTL or the
-constraints. Short
+another commit or run. The commits after 28d9c22 add two card tests, a
+model event and expectation, testbench options, a directed fault and
+records, with no change to the RTL or the constraints. Short
 frames (`SHORT_FRAMES`) keep every rule of the specification but shrink a
 symbol to 500 core cycles and the FFT to 128 points, so the testbench
 covers many symbols.
@@ -97,10 +97,11 @@ covers many symbols.
 | Item | Figure | Commit, run |
 |---|---|---|
 | Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | 28d9c22, `make release` |
-| Model tests | 210 passed; 219 with the subband step of the model and its case | 28d9c22, `make release`; 9fdef0f, CI |
+| Model tests | 210 passed; 219 with the subband step of the model and its case; 228 with the case of loop_calibration_alarm_delay | 28d9c22, `make release`; 9fdef0f, CI; 4334d8c, pytest |
 | Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,626 runs against the model's update_antenna, with K kept through a calibration by a delay alarm (16 subbands), by a subband alarm (97) and by a subband alarm beside a replaced K (45) | 28d9c22, `make release` (Card Testbench and Test Plan, section 6.12) |
 | Top-level testbench, short frames | 50 of 50 tests pass, among them 23 closed-loop tests bit for bit against the model; loop_delay_calibration shows the alarms of antenna 6 kept through its calibration by its delay alarm, loop_delay_alarm the delay alarm at ALARM, ALARM_MASK bit 8 and irq_n, loop_fold_batch a fold start at every cycle of a correction batch; every correction written into the fold's table is range-tested in every test; no known failure | 28d9c22, `make release` (Card Testbench and Test Plan, sections 5 and 6.10) |
 | Calibration kept by subband alarms at the pins (loop_calibration_alarm) | 51 of 51 tests pass with it: four subbands of antennas 2 and 5 keep K by their own alarms, each between two replaced subbands and across the wrap of subbands 15 and 0, and their alarms stay; it fails with the hold read from the next subband and with the rule of release 1.1 | 9fdef0f, CI and `tb/run_tests.sh` (Card Testbench and Test Plan, section 6.13) |
+| Calibration kept with the delay term on (loop_calibration_alarm_delay) | passes with loop_calibration_alarm, loop_delay_calibration, loop_empty_subbands, loop_calibration and loop_recalibration: subbands 3, 8 and 11 of antenna 3 keep K by their own alarms with delta at 1.31° per subband and no delay alarm, 8 and 11 each beside an empty subband that keeps its K and a subband that takes a new one; it fails with the hold tied to 0 and with the hold read from the next subband | 4334d8c, `tb/run_tests.sh` with those six tests (Card Testbench and Test Plan, section 6.14) |
 | Planted faults | 18 caught, 0 missed: 11 drawn, F1 listed as equivalent, and the directed X1 (corr_busy out of the fold start), X2 (the correlator's lookup tied low), X3 (the CRC marker copy tied low), X4 and X5 (the calibration hold from the next subband, without the delay alarm), X7 (the receive framer's expected marker slot tied low) and X8 (the LMS engine's alarm copy tied low); 19 with X6 (the hold from the next subband, at the pins) | 28d9c22, `make release`; 9fdef0f, CI (Card Testbench and Test Plan, section 7) |
 | Full-size smoke test (`make tb-full`) | 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word | 28d9c22, `make release` |
 | Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, the 16 returning subbands within 0.471° of their need (9.3° at subbands 0 and 15 of the delayed antenna); no capture discarded as busy in either | 28d9c22, `make release` (Full-Size Closed-Loop Step, Record) |
@@ -208,8 +209,8 @@ the following limits.
 | CI took 27 min 29 s on 9fdef0f, above the twenty-minute aim | the run shared the machine with the release's place and route, line coverage and full-size runs; on 7afe657 CI passed in 19 min 57 s with 12 faults six at a time, and on 2b307a1 in 21 min 23 s; the 19 faults now run seven at a time, each building its own card model, and CI was not timed on an idle machine | listed |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
-| A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 and later, loop_calibration_alarm on 9fdef0f |
-| No card test keeps K by a subband alarm while the delay term runs, or beside an empty subband | loop_calibration_alarm runs with DELAY_MU 0 and every subband loaded; loop_delay_calibration keeps K by the delay alarm alone | the LMS engine's unit vectors keep K by each alarm and beside a replaced K, and catch a hold read from the next subband (X4); at the pins loop_calibration_alarm catches it (X6); listed in the Card Testbench and Test Plan, section 9 |
+| A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 and later, loop_calibration_alarm on 9fdef0f, loop_calibration_alarm_delay on 4334d8c |
+| No card test keeps K of a subband that falls below P_THRESHOLD in only some of the eight calibration captures, or of two adjacent subbands in alarm | every case keeps its empty subbands empty through the calibration, and the calibration kept check takes them from the case's events | the model tests keep K of such a subband; listed in the Card Testbench and Test Plan, section 9 |
 | After a calibration of a chain whose slope is at the limit, the next delay alarm is decided by noise, and a calibration before the loop has settled re-bases delta | DELAY_LIMIT equals the slope of corrections spanning 20°, and K takes the slope in force | listed in the Card Testbench and Test Plan, section 9 |
 | The short-frame delay tests run at DELAY_MU 2 and 3, and only the full-size run at the service value 5; loop_delay_limit settles within a limit of 1.7°, drawn from five noise seeds (worst 1.309°), above the loop study's 1° | short runs need a fast delta; one short capture moves the needed correction by up to 0.8° | the limit still fails F12; listed in the Card Testbench and Test Plan, section 9 |
 | The interrupt check judges ALARM bit 8 only, in loop_delay_alarm and the other delay tests | the model follows only bit 8 of ALARM | listed in the Card Testbench and Test Plan, section 9 |
