@@ -1477,8 +1477,8 @@ left out of the cache key, because Python sets LC_CTYPE for the builds it
 starts. The testbench writes its scenarios side by side while the card model
 builds. The stage times of ``make test`` in a clean clone with an empty
 environment are given below, each run with one place-and-route run on the
-machine and the last also with a second card-test run. The middle two ran on
-uncommitted steps between bb0271d and 6f11d51.
+machine. The run on b933cfc shared it also with a second card-test run. The
+middle two ran on uncommitted steps between bb0271d and 6f11d51.
 
 ===================================  ===========  ===========  ===========
 Run                                  Before the   Planted      Whole run
@@ -1491,6 +1491,7 @@ stages one after another
 the same, stages side by side,       7 min 39 s   11 min 58 s  19 min 39 s
 faults ten at a time
 b933cfc                              8 min 2 s    7 min 30 s   15 min 32 s
+5bdfb66, with one more card test     6 min 33 s   5 min 52 s   12 min 26 s
 ===================================  ===========  ===========  ===========
 
 In the two middle runs most planted faults built their card model in full,

@@ -53,7 +53,10 @@ It lints the RTL with Verilator and yosys read_slang, runs the model's tests,
 checks the pins and the generated pin table, runs every report check on its
 good and bad inputs, runs the unit testbenches and the top-level testbench with
 short frames, synthesizes the whole design with `synth_ecp5`, packs it for the
-device and runs the planted faults. Other targets:
+device and runs the planted faults. The stages run side by side and the
+planted faults after them. Where ccache is installed, as CI installs it, every
+Verilator model is compiled through a cache in the build folder, so a planted
+fault compiles only what its change touches. Other targets:
 
 | Target | Does |
 |---|---|
@@ -73,8 +76,8 @@ device and runs the planted faults. Other targets:
 
 The tools are the ones installed with this kind of machine: yosys 0.69 with
 read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13
-(for `make four-state` only) and Python 3 with numpy, pytest and matplotlib
-(Debian packages, installed by `.ci/run`). matplotlib draws the placement
+(for `make four-state` only) and Python 3 with numpy, pytest and matplotlib,
+and ccache (Debian packages, installed by `.ci/run`). matplotlib draws the placement
 picture and the loop study's plots.
 
 ## Status
@@ -120,7 +123,8 @@ covers many symbols.
 | LMS engine out of context, with the delay term | 123.40 MHz against the 120 MHz aim; UPDATE_CYCLES 1,600 against 1,710 | 28d9c22, `make ooc OOC_UNITS=lms_engine` (Out-of-Context Unit Timing, Record, section 8) |
 | Link timing budgets at the pins | margin per side: layer 0.280 ns, observation 0.669 ns, antenna 0.120 ns, with the assumed source, board and front-end figures marked; MISO 1.3 ns at 6.25 MHz | FPGA Interface Specification, sections 3.6 and 4.3 |
 | Pin and bank plan | every port placed with its ball and I/O type, checked against the plan; the committed Pin Table equals a fresh generation from the LPF | `make pins` in CI |
-| CI (`.ci/run` from a clean clone, empty HOME) | passed in 27 min 29 s with the planted faults seven at a time, while the release's place and route, line coverage and full-size runs shared the machine: 219 model tests, 8 unit tests, 51 of 51 testbench tests, 19 faults caught | 9fdef0f, whose RTL is that of 28d9c22 |
+| CI (`.ci/run` from a clean clone, empty HOME) | passed in 30 min 19 s with the stages one after another and the planted faults seven at a time, on a machine shared with other work: 219 model tests, 8 unit tests, 51 of 51 testbench tests, 19 faults caught | bb0271d, CI |
+| `make test` as CI runs it, from a clean clone with an empty environment | passed in 12 min 26 s with the stages side by side and the Verilator models compiled through ccache, one place-and-route run on the machine: 228 model tests, 8 unit tests, 52 of 52 testbench tests, 19 faults caught | 5bdfb66, `make test` (Card Testbench and Test Plan, section 6.1) |
 | Loop study, mu = 1/8 | 1 dB, 10° step settled in 19 updates; stable at 80 and 96 µs; later returns discarded | dd65b3f, Loop Study, Record |
 | Loop study of the delay term, DELAY_MU 5, TURN_MIN 128 | 2 ns step with four subbands empty: within 0.244° on return (limit 1°); 5 ns step: subbands 2 to 13 within 0.165°, alarms only on subbands 0, 1 and 15, whose need is beyond 20°; 1 dB, 10° step with the term on equal bit for bit to the term off; switched on after a 2 ns drift with a largest step of 0.682° (one update 1.188°); D3 case at most 19.9997°; calibrated 6 ns observation delay within ±0.015° of delta | 0b6639e, Loop Study, Record |
 | Long-empty subbands with the turn without a mean error (review finding D6) | 1,000,000 updates at 20 dB, d = 5: subbands 0 and 15 empty within 0.684° of their need, 7 and 8 empty within 0.566° (limit 1°); walk per 1,000 turns -0.0000° (standard error 0.0009°), against +0.0896° in release 1.1 | f65a6c3, Loop Study, Record, section 7 |
@@ -205,8 +209,7 @@ the following limits.
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
 | Synthesis maps logic off the deepest paths of the whole card for area, so a path of a fast clock can grow to eight or nine LUTs | abc9 is given one delay target, that of the card's critical path, and the clock domains are not known to it; the receive framer had eight LUTs from word_idle and put lrx at 127.99 MHz on one seed | the framer and the antenna framer's CRC marker are held in kept nets of four inputs (Card Testbench and Test Plan, section 6.11); seeds 1 to 3 of 28d9c22 meet every aim; other paths are found only by place and route |
-| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 241, 1,045, 214 s of routing on seeds 1 to 3 of 28d9c22 and seed 4 not ended after 2 h 56 min, and 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06, so `make release` takes one to three hours | not traced; every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (28d9c22, 1df7cd8 and aceb2a1, seed 2) | listed (Place and Route of the Card, Record, sections 21 and 22) |
-| CI took 27 min 29 s on 9fdef0f, above the twenty-minute aim | the run shared the machine with the release's place and route, line coverage and full-size runs; on 7afe657 CI passed in 19 min 57 s with 12 faults six at a time, and on 2b307a1 in 21 min 23 s; the 19 faults now run seven at a time, each building its own card model, and CI was not timed on an idle machine | listed |
+| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 241, 1,045, 214 s of routing on seeds 1 to 3 of 28d9c22 and seed 4 not ended after 2 h 56 min, and 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06, so `make release` takes one to three hours | the cause of the tails was not traced; nextpnr's router2 routes every seed of 28d9c22 in 130 to 291 s but misses core on all four, at 126.95 MHz at best with timing-driven ripup against the 131.25 MHz aim (Place and Route of the Card, Record, section 22.5); every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (28d9c22, 1df7cd8 and aceb2a1, seed 2) | listed (Place and Route of the Card, Record, sections 21 and 22) |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
 | A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 and later, loop_calibration_alarm on 9fdef0f, loop_calibration_alarm_delay on 4334d8c |
