@@ -85,8 +85,8 @@ picture and the loop study's plots.
 Commit 28d9c22 is the candidate for release 1.2. `make release` ran on it
 from a clean checkout, and every stage passed but seed 4 of the place and
 route. Its router was stopped by mistake while it routed, and `make pnr
-SEED=4`, run again alone in the same checkout, had not ended after 2 h 56 min
-when this was written (Place and Route of the Card, Record, section 22).
+SEED=4`, run again alone twice in the same checkout, had not ended after
+5 h 19 min of routing in the second run (Place and Route of the Card, Record, section 22).
 Seeds 1 to 3 meet every clock with the 5 % aim. Without seed 4 release
 1.2 is not closed, and release 1.1 (9cf5215) stays the release. A second checkout of
 28d9c22 gave the same bitstream for seed 2. Every figure below comes from that run unless its row names
@@ -201,7 +201,7 @@ the following limits.
 
 | Issue | Reason | Status |
 |---|---|---|
-| Seed 4 of 28d9c22 has not been routed to its end, so release 1.2 is not closed | its router was stopped by mistake 67 min into the release run, and the run again alone was still on its last arcs after 2 h 56 min | open; to finish, run `make pnr SEED=4` on 28d9c22 and the seed verdict (Place and Route of the Card, Record, section 22) |
+| Seed 4 of 28d9c22 has not been routed to its end, so release 1.2 is not closed | its router was stopped by mistake 67 min into the release run, and two runs again alone were still on their last arcs, the second with 13 arcs left after 5 h 19 min of routing (Place and Route of the Card, Record, sections 22 and 22.5) | open; to finish, run `make pnr SEED=4` on 28d9c22 and the seed verdict (Place and Route of the Card, Record, section 22) |
 | Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.305 to 0.535 ns on the release seeds); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four release seeds (0.057 to 0.076 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
 | LMS engine out of context at 123.40 MHz against the 120 MHz aim (28d9c22), 3.4 MHz of margin | its worst path is the register read of the table RAM, from the EBR output through five LUTs of the field select; synthesis maps that select for area because it does not see the EBR's output delay | seeds 1 to 3 of 28d9c22 meet dsp (111.12 MHz or more, aim 94.5), where one CORDIC iteration or a path of the engine is the worst (Out-of-Context Unit Timing, Record, section 8) |
 | Resource figures differ from the requirements' estimates (28d9c22, `make unit-util`): 28,898 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,333 against 6,500, the register bus and statistics 5,123 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
@@ -209,7 +209,7 @@ the following limits.
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
 | Synthesis maps logic off the deepest paths of the whole card for area, so a path of a fast clock can grow to eight or nine LUTs | abc9 is given one delay target, that of the card's critical path, and the clock domains are not known to it; the receive framer had eight LUTs from word_idle and put lrx at 127.99 MHz on one seed | the framer and the antenna framer's CRC marker are held in kept nets of four inputs (Card Testbench and Test Plan, section 6.11); seeds 1 to 3 of 28d9c22 meet every aim; other paths are found only by place and route |
-| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 241, 1,045, 214 s of routing on seeds 1 to 3 of 28d9c22 and seed 4 not ended after 2 h 56 min, and 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06, so `make release` takes one to three hours | the cause of the tails was not traced; nextpnr's router2 routes every seed of 28d9c22 in 130 to 291 s but misses core on all four, at 126.95 MHz at best with timing-driven ripup against the 131.25 MHz aim (Place and Route of the Card, Record, section 22.5); every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (28d9c22, 1df7cd8 and aceb2a1, seed 2) | listed (Place and Route of the Card, Record, sections 21 and 22) |
+| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 241, 1,045, 214 s of routing on seeds 1 to 3 of 28d9c22 and seed 4 not ended after 5 h 19 min, and 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06, so `make release` takes one to three hours | the cause of the tails was not traced; nextpnr's router2 routes every seed of 28d9c22 in 130 to 291 s but misses core on all four, at 126.95 MHz at best with timing-driven ripup against the 131.25 MHz aim (Place and Route of the Card, Record, section 22.5); every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (28d9c22, 1df7cd8 and aceb2a1, seed 2) | listed (Place and Route of the Card, Record, sections 21 and 22) |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
 | A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 and later, loop_calibration_alarm on 9fdef0f, loop_calibration_alarm_delay on 4334d8c |
