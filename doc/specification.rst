@@ -21,20 +21,29 @@ effective weights. The device is the LFE5U-85F-8BG554 (speed grade 8, CABGA554).
 1.1 Numerology
 --------------
 
-The numbers below are fixed by the air interface and hold throughout.
+The numbers of the air interface are given in the following table. Short
+frames (SHORT_FRAMES) are a build for simulation that keeps every rule and
+every clock rate but shrinks the symbol, so that a testbench covers many
+symbols. Their numbers are given in the last column.
 
-========================================  ==========================
-Quantity                                  Value
-========================================  ==========================
-FFT size                                  1,024 points
-Sample rate                               36 Msps
-Cyclic prefix                             128 samples
-Symbol period                             32 µs (1,152 samples)
-Occupied subcarriers                      800
-Subbands                                  16 of 50 subcarriers
-Core cycles per symbol (125 MHz)          4,000
-dsp and orx cycles per symbol (90 MHz)    2,880
-========================================  ==========================
+========================================  ======================  ======================
+Quantity                                  Full frames             Short frames
+========================================  ======================  ======================
+FFT size (FFT_POINTS)                     1,024 points            128 points
+Sample rate                               36 Msps                 36 Msps
+Cyclic prefix                             128 samples             16 samples
+Symbol period                             32 µs (1,152 samples)   4 µs (144 samples)
+Occupied subcarriers (SUBCARRIERS)        800                     80
+Subbands                                  16 of 50 subcarriers    16 of 5 subcarriers
+Core cycles per symbol (125 MHz)          4,000                   500
+dsp and orx cycles per symbol (90 MHz)    2,880                   360
+========================================  ======================  ======================
+
+The frames keep their layout with short frames. The layer and antenna frames
+have 500 words, with 320 payload words (words 2 to 321) and the CRC in
+word 322. The observation frame has 360 words, with 144 samples in words 3 to
+290 and the CRC in words 291 and 292. Every timer phase and RELEASE_OFFSET are
+then taken modulo 500.
 
 1.2 Subcarrier and bin mapping
 ------------------------------
@@ -43,7 +52,9 @@ Subcarrier k (0 to 799) is carried in payload order on both 500 Mb/s links. Its
 subband is s = k div 50. The front-end card maps subcarrier k to IFFT bin b as
 given below, and the observation FFT uses the same mapping. Bin 0 (DC) and bins
 401 to 623 are unused. In general, with N FFT points and S occupied
-subcarriers, b = k + N - S/2 for k < S/2 and b = k - S/2 + 1 otherwise.
+subcarriers, b = k + N - S/2 for k < S/2 and b = k - S/2 + 1 otherwise. With
+short frames (N = 128, S = 80) subcarrier k is bin k + 88 for k < 40 and bin
+k - 39 otherwise.
 
 ==================  ===================
 Subcarrier k        FFT bin b
@@ -137,8 +148,10 @@ The CRC of every link is CRC-32 with polynomial 0x04C11DB7, initial value
 0xFFFFFFFF, no reflection and no final inversion (CRC-32/MPEG-2, whose check
 value over the ASCII string 123456789 is 0x0376E6E7). Words are fed most
 significant bit first. It covers the header and payload words, not the marker.
-The receiver checks the CRC of every frame whose marker it accepted and
-compares bits [31:0] of the CRC word.
+The receiver checks the CRC of every frame from the first marker that the lane
+deskew accepts (section 3.4), also before the link is up, and compares bits
+[31:0] of the CRC word. A mismatch counts in LAYER_CRC_ERR and sets ALARM
+bit 3. The observation receiver does the same with OBS_CRC_ERR and ALARM bit 5.
 
 3.4 Alignment and training
 --------------------------
@@ -224,15 +237,15 @@ from a mix of real and zero layers. The release depends only on the
 timer and release_offset, never on the time the link came up, so the latency
 is the same after every relink.
 
-release_offset is a register (12 bits, default 160), taken modulo 4,000. A new
-value reaches the release within 16 core cycles. The read position moves to it
-at the next subcarrier boundary, so the subcarrier being read still leaves
-whole, and the rest of the frame being released is absent, so no word is read
-twice. A frame whose word 0 the move skips is not taken. The four words of a
-subcarrier are decided together only when they were read one after another. The framer takes
-the new value between a CRC word and the next marker. A change of
-release_offset while traffic flows therefore costs up to one frame, which is
-sent with zero payload.
+release_offset is a register (12 bits, default 160), taken modulo the core
+cycles per symbol (section 1.1). A new value reaches the release within 16 core
+cycles. The read position moves to it at the next subcarrier boundary, so the
+subcarrier being read still leaves whole, and the rest of the frame being
+released is absent, so no word is read twice. A frame whose word 0 the move
+skips is not taken. The four words of a subcarrier are decided together only
+when they were read one after another. The framer takes the new value between a
+CRC word and the next marker. A change of release_offset while traffic flows
+therefore costs up to one frame, which is sent with zero payload.
 
 4.3 Arrival phase
 -----------------
@@ -738,6 +751,13 @@ the weighted samples. The observation of a muted frame therefore finds no slot
 and is discarded. The first clean capture after a freeze is used and ends the
 freeze. A discarded capture counts in OBS_DISCARD.
 
+After the observation link starts or restarts, the first frame that can give a
+clean capture is the one whose marker brings the link up. The frame of the
+first marker that the deskew accepts has its CRC checked but is not captured.
+A capture cut by an orx reset is dropped without a count, whether the reset
+comes from a RESET write or is held by ctrl while the observation clock is
+stopped (section 9.2).
+
 The correlator looks up the slot whose tag equals the echoed symbol number
 when it starts, and checks the same tag again after its last reference read.
 The slot of symbol n is overwritten from the read of payload word 0 of symbol
@@ -781,10 +801,15 @@ the prefix were received. A new capture can be taken while the previous one is
 still being correlated, because the FFT writes its first bin at least
 FFT_POINTS cycles after its capture is taken.
 
+Every clean capture follows this schedule whatever LMS enable and the
+calibration. It has its busy check and slot lookup, a capture that is
+correlated is rechecked and writes OBS_POWER, and each discard is counted
+(section 7.5).
+
 The LMS engine is busy for a fixed number of dsp cycles after its start, given
-below. A capture of an antenna other than the one being calibrated, and every
-capture while the LMS is disabled and no calibration runs, leaves the engine
-idle.
+below. Only the engine stays idle for a capture of an antenna other than the
+one being calibrated, and for every capture while LMS is disabled and no
+calibration runs.
 
 ======================================  ==========
 Run                                     Busy for
@@ -794,34 +819,36 @@ calibration capture 8, K formed         1,600
 update                                  1,600
 ======================================  ==========
 
-MU, DELAY_MU, P_THRESHOLD and LMS enable are latched when a run starts and
-hold for the whole run. A calibrate command restarts a calibration in progress from
-antenna 0. An update writes the new corrections of its antenna, its alarms
-and its UPDATES count together at the end of the run, with its delay word of
+MU, DELAY_MU, P_THRESHOLD and LMS enable are latched when a run starts and hold
+for the whole run. A calibrate command restarts a calibration in progress from
+antenna 0. An update writes the new corrections of its antenna, its alarms and
+its UPDATES count together at the end of the run, with its delay word of
 section 7.7.4. The 16 corrections and the delay word then cross into core in
-one transfer of 17 words. The corrections are written into the correction
-table of the fold, all 17 words into the mirror, and the transfer sets fold
-pending once. The request of the transfer rises
-at the clock edge that ends the run, the same edge that writes the alarms
-and the UPDATES count, and the transfer is then always completed, exactly
-once. Its request, its acknowledge and the core side that writes the
-table take only the full-card reset, and the entries are held in registers
-without a reset, so a dsp or core reset in any phase of the transfer neither
-cuts nor repeats it. The end of the run alone decides whether an update
-reaches the air. A dsp reset before it drops the update, and one after it
-drops nothing.
+one transfer of 17 words. The corrections are written into the correction table
+of the fold, all 17 words into the mirror, and the transfer sets fold pending
+once. The request of the transfer rises at the clock edge that ends the run,
+the same edge that writes the alarms and the UPDATES count, and the transfer is
+then always completed, exactly once. Its request, its acknowledge and the core
+side that writes the table take only the full-card reset, and the entries are
+held in registers without a reset, so a dsp or core reset in any phase of the
+transfer neither cuts nor repeats it. The end of the run alone decides whether
+an update reaches the air. A dsp reset before it drops the update, and one
+after it drops nothing. Every update run is counted in UPDATES and transferred,
+also one in which no subband is updated (every P below P_THRESHOLD or every K
+zero).
 
-The corrections are held in core. The dsp copy, which the update reads and
-the registers return, is loaded from the mirror after every dsp reset, once
-the transfer in flight has ended and core has been idle for 8 cycles. The
-load of the 128 corrections and 8 delay words takes about 150 dsp cycles, and
-the dsp domain counts as in reset for
-the register bus until it is done. The frame reset comes only with the
-full-card reset (a loss of PLL lock included), which resets dsp as well, so
-the fold's table, the mirror and the dsp copy return to unity together. A
-dsp reset drops the capture, correlation and update in progress without
-counting them and ends a calibration in progress.
-CALIBRATION and CORR_ALARM keep their values through a dsp reset and are
+The corrections are held in core. The dsp copy, which the update reads and the
+registers return, is loaded from the mirror after every dsp reset, once the
+transfer in flight has ended and core has been idle for 8 cycles. The load of
+the 128 corrections and 8 delay words takes about 150 dsp cycles, and the dsp
+domain counts as in reset for the register bus until it is done. The frame
+reset comes only with the full-card reset (a loss of PLL lock included), which
+resets dsp as well, so the fold's table, the mirror and the dsp copy return to
+unity together. A dsp reset drops the capture, correlation and update in
+progress without counting them and ends a calibration in progress. A capture
+whose t0 comes before the load has ended is dropped in the same way, so the
+first capture taken after a dsp reset is the first whose t0 comes after the
+load. CALIBRATION and CORR_ALARM keep their values through a dsp reset and are
 cleared only by the full-card reset.
 
 7.7 Delay term
@@ -1000,12 +1027,15 @@ the other weights at their committed values.
 
 A commit is first used at the third payload word 0 after it at the latest with
 full frames (the seventh with short frames), when it meets a fold that has just
-latched the old set. After a full-card reset set 0 is the committed set, and a
-fold of it starts by itself. Commit pending reads 1 until set 0 has been copied
-into set 1. The host weight RAM is never cleared by a reset, so set 0 can hold
-a half-written staging set. The banks therefore count as stale, and the
-outputs stay muted, until the swap of the fold that the first host commit after
-the full-card reset starts.
+latched the old set. An LMS update is first used by the same bound, counted
+from the end of its transfer into core, which sets fold pending about 25 core
+cycles after the end of its run (section 7.6). The latest case is again a fold
+that has just latched the old corrections. After a full-card reset set 0 is the
+committed set, and a fold of it starts by itself. Commit pending reads 1 until
+set 0 has been copied into set 1. The host weight RAM is never cleared by a
+reset, so set 0 can hold a half-written staging set. The banks therefore count
+as stale, and the outputs stay muted, until the swap of the fold that the first
+host commit after the full-card reset starts.
 After a core reset fold pending is set, and a fold of the committed set starts
 4 cycles after the release. A symbol whose payload word 0 entered while the
 banks were stale leaves the weighting as zeros.
@@ -1080,14 +1110,15 @@ copy is in flight is followed by a second copy. A write while the domain is in
 reset completes with 8'hA0 and is copied after the release.
 
 No port accepts a transfer while the logic behind it is in reset. A register
-access to a domain in reset, or to lrx or orx while its clock is stopped, is
+read from a domain in reset, or from lrx or orx while its clock is stopped, is
 withdrawn and ends with the error status, and never takes effect. Every far
 access ends after at most 64 ctrl cycles, with the error status on a time-out.
 An access starts no sooner than 7 ctrl cycles after the far domain's release.
 The first ctrl cycle after a reset is the one before the first ctrl rising
 edge after the reset falls.
 ctrl declares the lrx or orx clock stopped after 16 ctrl cycles without a
-clock edge and holds that domain in reset until its clock returns.
+clock edge and holds that domain in reset until its clock returns. That reset
+has the effect given in the table for the domain.
 
 The committed set pointer and commit pending survive a ctrl reset, and the
 commit handshake to core restarts after it, which can cost one extra fold with
@@ -1122,7 +1153,7 @@ The status byte is given below. The read data are zero when the status is not
 Status   Meaning
 =======  ======================================================================
 8'hA0    done, and also a write to a read-only or unlisted address, which is
-         ignored
+         ignored, whatever the state of the register's domain
 8'hA1    target domain in reset, its clock stopped, a far access timed out or
          read data not ready by data[31]
 8'hA2    staging write refused while commit pending, or a commit while commit
@@ -1217,10 +1248,11 @@ Address        Name            Access  Domain  Content
 
 Counters are 32 bits, wrap, and are cleared by a reset of their domain
 (SYNC_ERR by the frame reset). CORRECTION_I and CORRECTION_Q repeat the sign
-in bits [31:18], and DELAY in bits [31:16]. CALIBRATION, CORR_ALARM and
-DELAY are cleared (CALIBRATION to 0,
-not calibrated) by the full-card reset only. An address not listed reads zero
-and ignores writes. A ctrl reset clears no register of the map.
+in bits [31:18], and DELAY in bits [31:16]. Every other bit outside the fields
+listed for a register reads zero and ignores writes, and so does every bit of
+an address not listed. CALIBRATION, CORR_ALARM and DELAY are cleared
+(CALIBRATION to 0, not calibrated) by the full-card reset only. A ctrl reset
+clears no register of the map.
 
 CONTROL[1] is a command and not a setting. Writing 1 starts a calibration,
 or restarts one in progress from antenna 0, and the bit always reads 0, so a
@@ -1239,17 +1271,18 @@ every dsp reset drops the held part. A host that reads CORRECTION_I and then
 CORRECTION_Q of one entry therefore gets one value of the entry, as one update
 left it, even when an update of the entry falls between the two frames.
 
-ALARM bits are set by events and cleared by writing 1. A layer link that was
-up and is lost sets bit 0, also when an lrx reset takes it down. An orx reset
-does not set bit 4. An event wins over a
-clear in the same cycle. Events from a domain are ignored while it is in reset
-and for 7 ctrl cycles after. Bit 6 is the OR of CORR_ALARM[15:0] of all
-antennas and bit 8 the OR of the eight delay alarms, CORR_ALARM[16], so each
-sets again while any of its alarms stays set. ALARM, ALARM_MASK and the RESET
-timers are cleared only by the full-card reset. irq_n is low while any
-unmasked ALARM bit is set, and alarm_n while any bit is set. The status LEDs
-are active high: [0] layer up, [1] observation up, [2] not muted, [3] any
-alarm.
+ALARM bits are set by events and cleared by writing 1. A layer link that was up
+and is lost sets bit 0, also when an lrx reset takes it down. A RESET write
+that resets lrx and core together (0x03 or 0x0F, for example) leaves bit 0
+clear, because core, which sees the loss, is then in reset. An orx reset does
+not set bit 4. An event wins over a clear in the same cycle. Events from a
+domain are ignored while it is in reset and for 7 ctrl cycles after. Bit 6 is
+the OR of CORR_ALARM[15:0] of all antennas and bit 8 the OR of the eight delay
+alarms, CORR_ALARM[16], so each sets again while any of its alarms stays set.
+ALARM, ALARM_MASK and the RESET timers are cleared only by the full-card reset.
+irq_n is low while any unmasked ALARM bit is set, and alarm_n while any bit is
+set. The status LEDs are active high: [0] layer up, [1] observation up, [2] not
+muted, [3] any alarm.
 
 10.3 Statistics
 ---------------
@@ -1264,32 +1297,36 @@ sent.
 The sent power of antenna a and subband s is the sum of I^2 + Q^2 over the
 subband's subcarriers, averaged over 2^k symbols (STAT_SYMBOLS). SENT_POWER
 holds that sum, taken over the last 2^k symbols that ended, shifted right by
-k + 6 bits with truncation, so it fits 32 bits for every k. A period starts at
-the first payload word 0 after the value of k has reached core, and a frame
-ends at its last payload word. A core reset or a frame reset starts a new
-period, and SENT_POWER reads zero until that period ends. A STAT_SYMBOLS write
-applies from the next period.
+k + 6 bits with truncation, so it fits 32 bits for every k. After a reset the
+first period starts at the first payload word 0 after the value of k has
+reached core, and every later period at the first payload word 0 after the
+previous one has ended. A frame ends at its last payload word. A core reset or
+a frame reset starts a new period, and SENT_POWER reads zero until that period
+ends. A period takes k when it starts, so the period running when a new value
+of k reaches core ends under the old k, and the next one starts with the new k.
 
-A sample counts in SATURATED when its I or Q part was clipped by the
-saturation of section 2.2. SYMBOLS_SENT and SYMBOLS_MUTED count antenna frames
-by their header flag. A capture counts in CAPTURES when it is clean (section
-7.6) and taken while dsp is ready, whether or not it is correlated. OBS_POWER
-holds the sum of Q over the 16 subbands of the antenna's last correlated
-capture, shifted right by 14 bits. It is written when the correlation ends,
-also for a capture that the recheck then discards.
+A sample counts in SATURATED when its I or Q part was clipped by the saturation
+of section 2.2. SYMBOLS_SENT and SYMBOLS_MUTED count antenna frames by their
+header flag. A capture counts in CAPTURES when it is clean (section 7.6) and
+taken while dsp is ready, that is with its t0 after the load that follows a dsp
+reset (section 7.6), whether or not it is correlated. OBS_POWER holds the sum
+of Q over the 16 subbands of the antenna's last correlated capture, shifted
+right by 14 bits. It is written when the correlation ends, also for a capture
+that the recheck then discards.
 
 The snapshot holds one antenna symbol as sent and one observation as captured,
 for bring-up. Every SNAPSHOT write sets the antenna field [6:4], and a write
-with bit 0 set arms the snapshot for that antenna and clears both held bits.
-The sent snapshot takes all SUBCARRIERS samples of the antenna from the first
-frame whose payload word 0 leaves the weighting after the arm reaches core.
-The observation snapshot takes the FFT_POINTS samples after the prefix of the
-first clean observation whose marker arrives after the arm reaches orx. Each
-held bit is set when its snapshot is complete, and SNAPSHOT[0] clears when
-both are. An arm while a snapshot is being taken restarts both. The symbol and
-antenna fields keep the previous snapshot's values until the new one is held.
-A snapshot RAM read while its held bit is clear, or beyond the snapshot's
-length, returns zero, so a read never meets a write of the same entry.
+with bit 0 set arms both snapshots and clears both held bits. The sent snapshot
+takes all SUBCARRIERS samples of the antenna that SNAPSHOT[6:4] names at the
+arm, from the first frame whose payload word 0 leaves the weighting after the
+arm reaches core. The observation snapshot takes the FFT_POINTS samples after
+the prefix of the first clean observation of any antenna whose marker arrives
+after the arm reaches orx, and SNAPSHOT_INFO[2:0] gives that antenna. Each held
+bit is set when its snapshot is complete, and SNAPSHOT[0] clears when both are.
+An arm while a snapshot is being taken restarts both. The symbol and antenna
+fields keep the previous snapshot's values until the new one is held. A
+snapshot RAM read while its held bit is clear, or beyond the snapshot's length,
+returns zero, so a read never meets a write of the same entry.
 
 A SENT_POWER read returns the value of the last period that ended, or of the
 one before it when the read meets the end of a period (order free), never a
