@@ -171,11 +171,14 @@ The observation link is framed like the layer link with 2,880 words per frame.
 The card uses three header fields: the antenna index, the DPD retraining flag
 and the symbol number echoed from the antenna link, which selects the reference
 slot. An observation must return within about 101 µs after its symbol leaves
-the card (specification 7.5). The expected return of 80 µs is an assumption that the front-end card
-must confirm. A later return finds its reference slot overwritten and is
-discarded and counted in OBS_DISCARD. A lost observation link, a DPD retraining flag or a CRC error also
-discards the capture and freezes adaptation (specification 7.5), which holds
-every correction and has no effect on the antenna output.
+the card (specification 7.5). The expected return of 80 µs is an assumption
+that the front-end card must confirm. A later return finds its reference slot
+overwritten and is discarded and counted in OBS_DISCARD. A DPD retraining flag
+or a CRC error also discards the capture and counts it there, while a stop of
+the observation clock drops the capture in progress without a count
+(specification 7.5). Each of these, like a lost observation link, freezes
+adaptation, which holds every correction and has no effect on the antenna
+output.
 
 3.5 Clocks and resets at the pins
 ---------------------------------
@@ -610,15 +613,17 @@ Address        Name            Access  Domain  Reset value  Cleared by  Effect o
 0x0000         ID              RO      ctrl    0x4645_0001  none        none
 0x0001         CONTROL         RW      ctrl    0x0000_0000  card        bit 0 enables LMS. Writing 1 to bit 1 starts a
                                                                         calibration, and bit 1 reads 0. Both reach dsp by
-                                                                        copy and apply from the next capture. A calibrate
-                                                                        command while dsp is in reset is dropped with
-                                                                        8'hA1.
+                                                                        copy and apply from the next run (section 7). A
+                                                                        calibrate command while dsp is in reset is dropped
+                                                                        with 8'hA1.
 0x0002         RELEASE_OFFSET  RW      ctrl    0x0000_00A0  card        moves the release at the next subcarrier
                                                                         boundary and ends the frame being released. The
                                                                         framer takes it between frames (3.3). Values
                                                                         4,000 to 4,095 act modulo 4,000.
-0x0003         MU              RW      ctrl    0x0000_0003  card        reaches dsp by copy, applies from the next capture
-0x0004         P_THRESHOLD     RW      ctrl    0x0010_0000  card        reaches dsp by copy, applies from the next capture
+0x0003         MU              RW      ctrl    0x0000_0003  card        reaches dsp by copy, applies from the next run
+                                                                        (section 7)
+0x0004         P_THRESHOLD     RW      ctrl    0x0010_0000  card        reaches dsp by copy, applies from the next run
+                                                                        (section 7)
 0x0005         COMMIT          RW      ctrl    live         none        1 in bit 0 commits the staging set (section 6).
                                                                         Refused with 8'hA2 while commit pending is set.
                                                                         Bit 0 reads 1 after a full-card reset until set
@@ -632,10 +637,12 @@ Address        Name            Access  Domain  Reset value  Cleared by  Effect o
 0x000A         ALARM_MASK      RW      ctrl    0x0000_0000  card        1 lets the alarm bit drive irq_n
 0x000B         ARRIVAL_PHASE   RO      core    0            card, core  none
 0x000C         SNAPSHOT        RW      ctrl    0x0000_0000  card        1 in bit 0 arms both snapshots and clears the held
-                                                                        bits, bits 6 to 4 select the antenna
+                                                                        bits, bits 6 to 4 select the antenna of the sent
+                                                                        snapshot (specification 10.3)
 0x000D         SNAPSHOT_INFO   RO      ctrl    0x0000_0000  card        none
 0x000E         LMS_STATUS      RO      ctrl    0x0000_0000  card, dsp   none
-0x000F         DELAY_MU        RW      ctrl    0x0000_0000  card        reaches dsp by copy, applies from the next capture
+0x000F         DELAY_MU        RW      ctrl    0x0000_0000  card        reaches dsp by copy, applies from the next run
+                                                                        (section 7)
 0x0010         LAYER_CRC_ERR   RO      lrx     0            card, lrx   none
 0x0011         LAYER_REALIGN   RO      lrx     0            card, lrx   none
 0x0012         ABSENT_WORDS    RO      core    0            card, core  none
@@ -663,16 +670,18 @@ Address        Name            Access  Domain  Reset value  Cleared by  Effect o
                                                                         committed entry.
 =============  ==============  ======  ======  ===========  ==========  ==================================================
 
-An address not listed reads zero, ignores writes and returns 8'hA0. A write
-to a read-only register is ignored and returns 8'hA0. A read of a register in
+An address not listed reads zero. A write to a read-only or unlisted address is
+ignored and returns 8'hA0 whatever the state of the register's domain, because
+no request is sent to the domain for it. The outcomes of section 7 for a domain
+in reset or a stopped clock therefore apply to reads. A read of a register in
 lrx, core, orx or dsp crosses to that domain by a four-phase handshake, and
 ends with 8'hA1 under the conditions given in 4.1. An access starts no sooner
 than 7 ctrl cycles after the far domain's release. CORRECTION_I and
 CORRECTION_Q return the 18-bit value sign-extended to 32 bits, and a
-CORRECTION_Q read that follows the CORRECTION_I read of the same entry
-returns the Q part held by that read (specification 10.2). CALIBRATION
-returns the format of specification 7.3.3, DELAY returns delta sign-extended
-to 32 bits, and RELEASE_OFFSET returns zero above bit 11. Counters are 32 bits and wrap.
+CORRECTION_Q read that follows the CORRECTION_I read of the same entry returns
+the Q part held by that read (specification 10.2). CALIBRATION returns the
+format of specification 7.3.3, and DELAY returns delta sign-extended to 32
+bits. Counters are 32 bits and wrap.
 
 5.2 Alarms and interrupt
 ------------------------
@@ -683,7 +692,8 @@ Every ALARM bit is sticky and is set as given in the following table.
 Bit  Name              Set when
 ===  ================  ==============================================================
 0    layer loss        the layer link is lost after it was up (3.2), including by an
-                       lrx reset, which core sees as a loss
+                       lrx reset, which core sees as a loss, but not when the same
+                       RESET write resets core, which is then in reset
 1    arrival           a layer frame arrives with its lead outside 8 to 135 core
                        cycles while the timer is loaded
 2    sync              a sync_in pulse is off the symbol boundary of the loaded timer

@@ -95,7 +95,8 @@ model event and expectation, testbench options, a directed fault and
 records, with no change to the RTL or the constraints. Short
 frames (`SHORT_FRAMES`) keep every rule of the specification but shrink a
 symbol to 500 core cycles and the FFT to 128 points, so the testbench
-covers many symbols.
+covers many symbols. Their numerology is given in the FPGA Specification,
+section 1.1.
 
 | Item | Figure | Commit, run |
 |---|---|---|
