@@ -242,9 +242,11 @@ cycles per symbol (section 1.1). A new value reaches the release within 16 core
 cycles. The read position moves to it at the next subcarrier boundary, so the
 subcarrier being read still leaves whole, and the rest of the frame being
 released is absent, so no word is read twice. A frame whose word 0 the move
-skips is not taken. The four words of a subcarrier are decided together only
-when they were read one after another. The framer takes the new value between a
-CRC word and the next marker. A change of release_offset while traffic flows
+skips is not taken. The four words of a subcarrier are decided together, and
+passed to the weighting, only when they were read one after another from its
+word 0. A subcarrier cut by the move is therefore absent and is sent as zero on
+all eight antennas, never as the weighting of another subcarrier. The framer
+takes the new value between a CRC word and the next marker. A change of release_offset while traffic flows
 therefore costs up to one frame, which is sent with zero payload.
 
 4.3 Arrival phase

@@ -407,8 +407,7 @@ module layer_rx
   assign offset_ready = settle_count == 4'(SETTLE_CYCLES);
 
   // A new base is taken only after a read of the last word of a subcarrier,
-  // because the weighting forms a subcarrier on its last word and would
-  // otherwise send the previous one again. The low bits of the next index
+  // so the subcarrier being read leaves whole. The low bits of the next index
   // ignore the wrap because SYMBOL_CYCLES is a multiple of GROUP_WORDS.
   if (SYMBOL_CYCLES % GROUP_WORDS != 0) begin : group_check
     $error("layer_rx: SYMBOL_CYCLES is not a multiple of GROUP_WORDS");
@@ -624,18 +623,27 @@ module layer_rx
   // each of the last three words follows the word before it, so the words of
   // a subcarrier cut by a jump of the read index are never decided and leave
   // as zero, and the words on either side of the jump never share a decision.
+  //
+  // The words of a subcarrier not read whole also leave with rel_valid low,
+  // as decided in delay_whole. The weighting restarts its sum only on word 0
+  // and forms a sample on every valid word 3, so a valid word 3 after a jump
+  // would send the previous subcarrier again at the new index, and words 0
+  // to 2 before a jump would be sent with no sample formed for them.
   logic                 word_match;
   logic                 group_last;
   logic                 group_whole;
   logic                 group_ok;
   logic                 decide;
   logic                 present;
+  logic                 read_whole;
+  logic                 whole;
   logic [47:0]          delay_word  [1:LOOKAHEAD];
   logic [11:0]          delay_index [1:LOOKAHEAD];
   logic [LOOKAHEAD:1]   delay_valid;
   logic [LOOKAHEAD:1]   delay_match;
   logic [LOOKAHEAD-1:1] delay_jump;
   logic [LOOKAHEAD:1]   delay_keep;
+  logic [LOOKAHEAD:1]   delay_whole;
 
   assign word_match  = valid_3 && frame_ok_3
                        && read_q[48 +: TAG_BITS] == {frame_id_3, index_3[ADDRESS_BITS +: SPAN_BITS]};
@@ -644,6 +652,8 @@ module layer_rx
   assign decide      = group_last && group_whole;
   assign group_ok    = word_match && &delay_match && link_ok;
   assign present     = decide ? group_ok : delay_keep[LOOKAHEAD];
+  assign read_whole  = valid_3 && &delay_valid;
+  assign whole       = decide ? read_whole : delay_whole[LOOKAHEAD];
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -651,11 +661,13 @@ module layer_rx
       delay_match <= '0;
       delay_jump  <= '0;
       delay_keep  <= '0;
+      delay_whole <= '0;
     end else begin
       delay_valid <= {delay_valid[LOOKAHEAD-1:1], valid_3};
       delay_match <= {delay_match[LOOKAHEAD-1:1], word_match};
       delay_jump  <= {delay_jump[LOOKAHEAD-2:1], jump_3};
       delay_keep  <= decide ? {LOOKAHEAD{group_ok}} : {delay_keep[LOOKAHEAD-1:1], 1'b0};
+      delay_whole <= decide ? {LOOKAHEAD{read_whole}} : {delay_whole[LOOKAHEAD-1:1], 1'b0};
     end
   end
 
@@ -684,7 +696,7 @@ module layer_rx
       absent_step  <= 1'b0;
       absent_words <= '0;
     end else begin
-      rel_valid   <= delay_valid[LOOKAHEAD];
+      rel_valid   <= delay_valid[LOOKAHEAD] && whole;
       rel_index   <= delay_valid[LOOKAHEAD] ? delay_index[LOOKAHEAD] : '0;
       rel_word    <= present ? delay_word[LOOKAHEAD] : '0;
       absent_step <= delay_valid[LOOKAHEAD] && layer_up && link_ok && !present;
