@@ -445,8 +445,12 @@ module antenna_tx
   // A timer reload, an offset change or a core reset inside a frame shifts
   // or stops the payload, so that frame is not checked. frame_disturbed is
   // set by frame_rst, which also keeps the check off during that reset.
+  // The first frame at a new offset is not checked either, because the
+  // release moves its read position up to 16 cycles after the framer takes
+  // the value, and only at a subcarrier boundary.
   logic [11:0] phase_expected;
   logic        frame_disturbed;
+  logic        offset_fresh;
   logic        start_before;
   logic        start_before_2;
 
@@ -454,14 +458,17 @@ module antenna_tx
     if (frame_rst) begin
       phase_expected  <= '0;
       frame_disturbed <= 1'b1;
+      offset_fresh    <= 1'b0;
       start_before    <= 1'b0;
       start_before_2  <= 1'b0;
     end else begin
       phase_expected <= timer_phase == LAST_PHASE ? '0 : timer_phase + 12'd1;
       start_before   <= start;
       start_before_2 <= start_before;
+      if (start)             offset_fresh <= offset_taken;
+      else if (offset_taken) offset_fresh <= 1'b1;
       if (start)
-        frame_disturbed <= 1'b0;
+        frame_disturbed <= offset_fresh;
       else if (timer_phase != phase_expected || release_offset != offset_active || core_rst)
         frame_disturbed <= 1'b1;
     end
