@@ -431,8 +431,8 @@ core               dsp               correction mirror after a dsp  mirror RAM a
                                                                     core side has been idle for 8 cycles
 ctrl               dsp               full-card reset for            two flops on dsp_clk                          reset
                                      CALIBRATION and CORR_ALARM
-dsp                ctrl              calibration running, reload    two flops, the reload end through the domain  sync
-                                     done, correction alarm         released flop
+dsp                ctrl              calibration running, reload    two flops fed from a dsp register, the        sync
+                                     done, correction alarm         reload end through the domain released flop
 lrx, core,         ctrl              link status, lane lock, mute,  two flops per bit, events as toggles through  sync
 orx, dsp                             error and alarm events         a pulse synchronizer
 core               ctrl              SENT_POWER and sent snapshot   dual-clock RAMs, read only in the published   RAM
@@ -486,6 +486,10 @@ sync        T               A bit into the first flop of a two-flop synchronizer
                             the delay, but the latencies of sections 4 and 5 and the
                             settle times of the statistics count the bit as reaching its
                             first flop within one capture cycle.
+direct      T, no logic     The sync rule, and the first flop is fed straight from a
+                            register of the launching clock. A LUT ahead of it can drop
+                            for a moment when two of its inputs change on one edge, and
+                            the synchronizer can sample that glitch.
 held        2T - 1 ns       Data launched no later than the request or toggle that
                             announces it and held until the acknowledge. The request
                             passes two flops, and the data is taken on the edge after the
@@ -558,8 +562,9 @@ flow/check_crossings.py gives each path to the first row of
 constraints/crossings.tsv whose clocks and name pattern match it, and applies
 that row's rule with the path's own capture clock. A spread row only collects
 its paths, which must also meet a later row. It fails on a path over its
-bound, on a row that no path matches, and on a path between two clocks that
-no row names, and it writes crossings.txt with one line per row. ``make pnr``
+bound, on a path through logic in a direct row, on a row that no path
+matches, and on a path between two clocks that no row names, and it writes
+crossings.txt with one line per row. ``make pnr``
 runs it on every seed, and flow/seed_verdict.py counts a seed as met only when
 both its timing summary and its crossings are met. The rows are listed below.
 
@@ -576,7 +581,7 @@ rx_edge_start       layer and observation edge clock     edge start
                     stops and cell resets
 reset_assert        every LSR input reached from         reset
                     another clock
-synchronizer        every first flop of a synchronizer   sync
+synchronizer        every first flop of a synchronizer   direct
 register_request    request and tag of the register      held
                     and copy crossings
 register_handshake  request bit of those crossings       sync
@@ -596,9 +601,9 @@ marker_id           layer frame id                       held
 ==================  ===================================  ==========
 
 ``make report-check`` runs the check on a small table with one path file
-that meets and five that must fail: a path over its bound, a launch spread
-over its bound, a row without paths, a path that no row names and a line that
-does not parse. It also runs the dump inside nextpnr on a two-clock test
+that meets and six that must fail: a path over its bound, a launch spread
+over its bound, a row without paths, a path that no row names, a line that
+does not parse and a path through a LUT into a synchronizer. It also runs the dump inside nextpnr on a two-clock test
 design with a synchronizer, held data and a LUT RAM read on the other clock.
 
 Paths from and to pins are left out, as are paths between the two edges of

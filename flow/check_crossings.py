@@ -40,7 +40,7 @@ for number, line in enumerate(table_lines, 1):
         for clock in sources.split(",") + sinks.split(","):
             if clock not in clocks:
                 stop(f"{where}: clock {clock} is not declared above")
-        match = re.fullmatch(r"(sync|held|spread=[\d.]+|[\d.]+)", rule)
+        match = re.fullmatch(r"(direct|sync|held|spread=[\d.]+|[\d.]+)", rule)
         if not match:
             stop(f"{where}: unknown bound '{rule}'")
         try:
@@ -127,7 +127,9 @@ for crossing in crossings:
         # each path against its own capture clock, the least margin shown
         def bound_of(path):
             period = clocks[path[6]][0]
-            return period if rule == "sync" else 2 * period - 1.0 if rule == "held" else float(rule)
+            if rule in ("direct", "sync"):
+                return period
+            return 2 * period - 1.0 if rule == "held" else float(rule)
         worst = min(paths, key=lambda path: bound_of(path) - path[0])
         paths = [worst] + [path for path in paths if path is not worst]
         figure, bound = worst[0], bound_of(worst)
@@ -137,10 +139,18 @@ for crossing in crossings:
     result = "met" if figure <= bound else "OVER"
     if result != "met":
         failed.append(f"{crossing['name']} {figure:.3f} ns over {bound:.3f} ns")
+    # A direct crossing is sampled straight from a register of the launch
+    # clock, because logic ahead of the first flop can glitch.
+    through_logic = [path for path in paths if rule == "direct" and path[2] > 0]
+    if through_logic:
+        result = "LOGIC"
+        failed.append(f"{crossing['name']} {len(through_logic)} paths through logic")
     lines.append(f"{crossing['name']:<22} {clocks_text:<22} {len(paths):>5} {figure:9.3f} {bound:9.3f}  "
                  f"{result}{' (' + label + ')' if label else ''}")
-    if result != "met":
+    if figure > bound:
         lines.append(f"    worst: {paths[0][3]} -> {paths[0][4]}")
+    for path in sorted(through_logic, key=lambda path: path[3])[:20]:
+        lines.append(f"    {path[2]} levels: {path[3]} -> {path[4]}")
 
 if unnamed:
     failed.append(f"{len(unnamed)} paths between clocks named by no crossing")

@@ -207,17 +207,20 @@ module corr_link
 
   sync_bit req_sync (.clk(core_clk), .rst(frame_rst), .d(request), .q(req_seen));
 
-  assign core_active = writing || acknowledge;
   assign write_issue = writing && write_index < 5'(BATCH);
   assign corr_busy   = writing || corr_update;
 
   // corr_update follows the last write by three cycles, so that a fold
-  // started by it latches the written flags of the whole batch.
+  // started by it latches the written flags of the whole batch. core_active
+  // is writing || acknowledge kept in a register of its own, because it
+  // crosses into dsp and the OR could drop for a moment as writing hands
+  // over to acknowledge.
   always_ff @(posedge core_clk or posedge frame_rst) begin
     if (frame_rst) begin
       writing     <= 1'b0;
       write_index <= '0;
       acknowledge <= 1'b0;
+      core_active <= 1'b0;
       write_read  <= 1'b0;
       word_write  <= 1'b0;
       corr_wr_en  <= 1'b0;
@@ -231,6 +234,7 @@ module corr_link
       if (!writing && !acknowledge && req_seen) begin
         writing     <= 1'b1;
         write_index <= '0;
+        core_active <= 1'b1;
       end else if (writing && write_index != 5'(BATCH + 3)) begin
         write_index <= write_index + 5'd1;
       end else if (writing) begin
@@ -239,6 +243,7 @@ module corr_link
         acknowledge <= 1'b1;
       end else if (acknowledge && !req_seen) begin
         acknowledge <= 1'b0;
+        core_active <= 1'b0;
       end
     end
   end

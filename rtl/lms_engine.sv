@@ -171,26 +171,37 @@ module lms_engine
 
   assign hold_command = (running && !run_last) || start_run;
   assign restart      = (calibrate && !hold_command) || (run_last && calibrate_pending);
-  assign calibrating  = calibration_active || calibrate_pending;
+
+  // calibrating crosses into ctrl, so it is a register of its own. The OR of
+  // calibration_active and calibrate_pending could drop for a moment on the
+  // edge that hands a queued command over to the calibration.
+  logic pending_next;
+  logic active_next;
+  logic finish_last;
+
+  assign pending_next = hold_command && (calibrate_pending || calibrate);
+  assign finish_last  = run_last && run_kind == RUN_FINISH && calibration_head == 3'(ANTENNAS - 1);
+  assign active_next  = restart || (calibration_active && !finish_last);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       calibration_active <= 1'b0;
       calibrate_pending  <= 1'b0;
+      calibrating        <= 1'b0;
       calibration_head   <= '0;
       capture_count      <= '0;
     end else begin
-      calibrate_pending <= hold_command && (calibrate_pending || calibrate);
+      calibrate_pending  <= pending_next;
+      calibration_active <= active_next;
+      calibrating        <= pending_next || active_next;
       if (run_last && run_kind == RUN_ACCUMULATE) capture_count <= capture_count + 1'b1;
       if (run_last && run_kind == RUN_FINISH) begin
         capture_count    <= '0;
         calibration_head <= calibration_head + 1'b1;
-        if (calibration_head == 3'(ANTENNAS - 1)) calibration_active <= 1'b0;
       end
       if (restart) begin
-        calibration_active <= 1'b1;
-        calibration_head   <= '0;
-        capture_count      <= '0;
+        calibration_head <= '0;
+        capture_count    <= '0;
       end
     end
   end
