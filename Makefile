@@ -89,7 +89,13 @@ report-check:
 	  --nets tests/cases/pnr_report/bad_nets.tsv $(NET_CHECKS)
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/pnr_report.py --log tests/cases/pnr_report/unpacked_io.log \
 	  --nets tests/cases/pnr_report/good_nets.tsv $(NET_CHECKS)
+	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/pnr_report.py --log tests/cases/pnr_report/unpacked_sync.log \
+	  --nets tests/cases/pnr_report/good_nets.tsv $(NET_CHECKS)
+	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/pnr_report.py --log tests/cases/pnr_report/good.log \
+	  --nets tests/cases/pnr_report/fabric_sync_nets.tsv $(NET_CHECKS)
 	$(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/good 2 1 2 3 4
+	$(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/stopped 2 1 2 3 4
+	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/stopped 4 1 2 3 4
 	$(PYTHON) flow/ooc_summary.py weight_unit 120 tests/cases/ooc_report/good
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/ooc_summary.py weight_unit 120 tests/cases/ooc_report/bad
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/bad 2 1 2 3 4
@@ -111,7 +117,7 @@ report-check:
 	  tests/cases/placement/malformed.tsv
 	$(PYTHON) flow/check_tool_log.py tests/cases/tool_log/good.log
 	$(PYTHON) flow/check_crossings.py --table tests/cases/crossings/table.tsv --paths tests/cases/crossings/good.tsv > /dev/null
-	$(foreach case,over spread missing unnamed malformed,$(PYTHON) flow/expect_fail.py $(PYTHON) flow/check_crossings.py \
+	$(foreach case,over spread missing unnamed malformed logic,$(PYTHON) flow/expect_fail.py $(PYTHON) flow/check_crossings.py \
 	  --table tests/cases/crossings/table.tsv --paths tests/cases/crossings/$(case).tsv;)
 	$(PYTHON) flow/expect_fail.py $(PYTHON) flow/seed_verdict.py tests/cases/seed_verdict/bad_crossings 2 1 2 3 4
 	$(PYTHON) flow/check_dsp_blocks.py tests/cases/dsp_blocks/good.tsv > /dev/null
@@ -245,21 +251,34 @@ PLACER  ?= heap
 LONGEST := weighting\.chain_word weighting\.gather
 NET_CHECKS := --spread 'clocks\.stop_at_(0|90|180|270)$$=0.4' --bound 'clocks\.tx_eclk_stop$$=32' \
               --bound '^(clocks\.)?tx_(phy|div)_rst$$=32' \
-              --io-register '^spi\.sck_pin' --io-register '^spi\.mosi_pin' --io-register '^spi\.miso_out'
+              --io-register '^spi\.sck_pin' --io-register '^spi\.mosi_pin' --io-register '^spi\.miso_out' \
+              --io-register '^sync_in_reg' --bound '^sync_in\$$TRELLIS_IO_IN$$=0.05'
 
 # A timing miss still leaves the placement, the reports and the net delays
-# for the run record; the target fails after writing them.
+# for the run record; the target fails after writing them. A seed still in
+# the router after PNR_LIMIT seconds is stopped and reported as not met,
+# because router1 can spend hours on a few arcs and every seed of a release
+# must be reported.
+PNR_LIMIT ?= 7200
+
 pnr: $(BUILD)/synth/$(TOP).json $(BUILD)/stamp/pnr.sha
 	@mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/dsp_blocks.tsv $(PNR_DIR)/dsp_blocks.txt $(PNR_DIR)/cells.jsonl
+	rm -f $(PNR_DIR)/dsp_blocks.tsv $(PNR_DIR)/cells.jsonl $(PNR_DIR)/crossings.tsv \
+	  $(PNR_DIR)/summary.txt $(PNR_DIR)/crossings.txt $(PNR_DIR)/dsp_blocks.txt
 	status=0; \
 	PLACEMENT_OUT=$(PNR_DIR)/placement.tsv CROSSINGS_OUT=$(PNR_DIR)/crossings.tsv DSP_BLOCKS_OUT=$(PNR_DIR)/dsp_blocks.tsv \
 	CELLS_OUT=$(PNR_DIR)/cells.jsonl \
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
+	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --pre-route flow/dsp_clocks.py \
 	  --post-route flow/route_launch.py --post-route flow/dump_placement.py --post-route flow/dump_crossings.py \
 	  --post-route flow/dump_dsp_blocks.py --post-route flow/dump_cells.py \
 	  --textcfg $(PNR_DIR)/$(TOP).config -q -l $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_launch.txt || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  for report in summary crossings dsp_blocks; do \
+	    echo "verdict: not met: nextpnr stopped after $(PNR_LIMIT) s" > $(PNR_DIR)/$$report.txt; \
+	  done; \
+	  exit 1; \
+	fi; \
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.tsv $(PNR_DIR)/placement.png; \
 	$(PYTHON) flow/check_crossings.py --table $(CROSSINGS) --paths $(PNR_DIR)/crossings.tsv \
 	  --summary $(PNR_DIR)/crossings.txt || status=1; \
