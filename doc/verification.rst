@@ -238,6 +238,12 @@ layer_shift <bits>                  fronthaul timing moved by whole bits
 sync_shift <cycles>                 later sync_in pulses moved
 spi_read <addr>                     register read, result checked
 spi_write <addr> <data>             register write, status checked
+spi_write_at <addr> <data> <k>      register write started at the first
+<phase>                             falling core clock edge that puts SCK
+                                    rising edge k in the core cycle of the
+                                    given timer phase, at most a symbol
+                                    after the event's word. The phase at
+                                    edge k is checked.
 ==================================  =========================================
 
 The staging set for a commit is loaded ahead of it, after the previous event,
@@ -271,7 +277,9 @@ The testbench fails a case whose short_frames line does not match the model.
 Without --full the script builds and runs exactly as in CI. In both modes a
 test that runs longer than TEST_TIMEOUT seconds of wall time (900 by default)
 is stopped and fails, as does a simulation that runs past +timeout_us
-(20 ms of simulated time by default).
+(20 ms of simulated time by default). The RTL's assertions are compiled in,
+and the first one that fails stops the simulation. The test then fails with
+the assertion's message as its summary line.
 
 3.2 Closed-loop cases
 ---------------------

@@ -726,6 +726,36 @@ module card_tb;
       fail($sformatf("counter %04x read %0d, expected 0", address, value));
   endtask
 
+  // Placed writes. spi_write_at starts its frame on a falling core clock
+  // edge, so its SCK rising edges, 10 core cycles apart, fall in mid-cycle
+  // and each has one timer phase.
+  int sck_rise_phase [$];
+
+  always @(negedge spi_cs_n) sck_rise_phase.delete();
+  always @(posedge spi_sck) sck_rise_phase.push_back(int'(dut.timer_phase));
+
+  task automatic place_write(int rise, int phase);
+    int lead  = int'((2 * rise - 1) * SCK_PERIOD_PS / 2 / REF_PERIOD_PS);
+    int first = ((phase - lead) % SYMBOL_CYCLES + SYMBOL_CYCLES) % SYMBOL_CYCLES;
+    wait (!spi.busy);
+    do @(negedge dut.core_clk); while (int'(dut.timer_phase) != first);
+  endtask
+
+  // new offset in core, +verbose
+`ifndef NETLIST
+  always @(dut.release_offset)
+    if ($test$plusargs("verbose") && $time > 0)
+      $display("[%0t] release_offset %0d in core at timer phase %0d", $time, dut.release_offset, dut.timer_phase);
+`endif
+
+  function automatic void check_placement(int rise, int phase);
+    if (sck_rise_phase.size() < rise)
+      fail($sformatf("placed write ended after %0d SCK rising edges, edge %0d expected", sck_rise_phase.size(), rise));
+    else if (sck_rise_phase[rise - 1] != phase)
+      fail($sformatf("SCK rising edge %0d of a placed write at timer phase %0d, expected %0d", rise,
+                     sck_rise_phase[rise - 1], phase));
+  endfunction
+
   // ALARM_MASK writes, for the interrupt check of a loop case
   bit          mask_writing;
   longint      mask_write_from [$];
@@ -824,13 +854,23 @@ module card_tb;
         check_read(address, value, status, access_time);
       end
 
-      "spi_write": begin
+      "spi_write", "spi_write_at": begin
         logic [14:0] address = 15'(parse_number(item.args[0]));
         logic [31:0] data    = 32'(parse_number(item.args[1]));
+        bit          placed  = item.action == "spi_write_at";
+        int          rise    = placed ? item.args[2].atoi() : 0;
+        if (placed) begin
+          if (!has_args(item, 4)) return;
+          place_write(rise, item.args[3].atoi());
+          start = $time;
+        end
         mask_writing = address == REG_ALARM_MASK;
         spi.write_reg(address, data, status);
         mask_writing = 1'b0;
-        $display("[%0t] write %04x = %08x status %02x", $time, address, data, status);
+        $display("[%0t] write %04x = %08x status %02x%s", $time, address, data, status,
+                 placed ? $sformatf(", started at %0d ps, SCK rising edge %0d at timer phase %0d", start, rise,
+                                    sck_rise_phase.size() >= rise ? sck_rise_phase[rise - 1] : -1) : "");
+        if (placed) check_placement(rise, item.args[3].atoi());
         if (address inside {[REG_HOST_WEIGHT : REG_HOST_WEIGHT + 15'h3FF]}) begin
           if (status == STATUS_OK) staging[address - REG_HOST_WEIGHT] = data;
           else if (status != STATUS_REFUSED || !commit_recent(start))

@@ -309,6 +309,8 @@ for test in "${tests[@]}"; do
     line=$(grep -E "^(PASS|FAIL) $test\b" "$log" | tail -n 1 || true)
     if [[ -z $line && $(cat "$build/logs/$test.exit" 2>/dev/null) == 124 ]]; then
       line="FAIL $test: stopped after $timeout_s s of wall time, see $log"
+    elif [[ -z $line ]] && stop=$(grep -m 1 -o "%Error: .*" "$log"); then
+      line="FAIL $test: simulation stopped, $stop"
     elif [[ -z $line ]]; then
       line="FAIL $test: no result line, see $log"
     fi
