@@ -152,7 +152,7 @@ tb:
 	tb/run_tests.sh $(BUILD)/tb $(TESTS)
 
 tb-full:
-	tb/run_tests.sh --full $(BUILD)/tb-full smoke tb_selfcheck
+	tb/run_tests.sh --full $(BUILD)/tb-full smoke tb_selfcheck release_offset_jump
 
 tb-loop-full:
 	TEST_TIMEOUT=7200 tb/run_tests.sh --full $(BUILD)/tb-full loop_step_full loop_delay_step_full

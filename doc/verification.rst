@@ -269,8 +269,9 @@ pending to clear, except in commit_phase_sweep.
 
 ``tb/run_tests.sh --full BUILD_DIR [TEST ...]`` builds the model without
 SHORT_FRAMES into BUILD_DIR/obj_full and runs each test on its full-size case,
-tests/cases/<test>_full.json. Without a test name it runs smoke and
-tb_selfcheck, which are the only tests with a full-size case (smoke_full).
+tests/cases/<test>_full.json. Without a test name it runs smoke, tb_selfcheck
+and release_offset_jump, the tests with a full-size case (smoke_full and
+release_offset_jump_full).
 loop_step_full and loop_delay_step_full are full-size cases of their own and
 run only when named (section 6.4).
 The testbench fails a case whose short_frames line does not match the model.
@@ -1025,7 +1026,10 @@ mute after a full-card reset     every frame from the release of rst_n
                                  (data[0] of the COMMIT write) is muted
 bank flag                        header flag bit 1 equals the bank beside
                                  payload word 0 at the weighting output,
-                                 or 0 when that word is not valid. Between
+                                 or 0 when that word is not valid. In the
+                                 window of a release offset change a clear
+                                 flag is also taken when payload word 0
+                                 leaves as zero (section 6.15). Between
                                  two frames it changes exactly when an odd
                                  number of swaps landed between their
                                  words 0, and it must change where the
@@ -1244,6 +1248,12 @@ stats_selfcheck         statistics vectors with one  the check names the changed
 release_offset_modulo   RELEASE_OFFSET 2,660, 4,095  taken modulo 500: latency     4.2        \-           pass
                         and 1,160 while frames flow  moved by 0, -65 and +65
                                                      cycles, lead, read-back
+release_offset_jump     RELEASE_OFFSET lowered and   every subcarrier its own      4.2        \-           fail, RTL of
+                        raised by 1 to 10 while      payload or zero on all                                040ed79
+                        frames flow, 20 writes       eight antennas, one frame                             (section
+                        placed to reach core just    lost at most, one marker                              6.15)
+                        before or in the first       gap, no failed RTL
+                        subcarriers of a release     assertion
 clock_stop_in_read      layer clock stopped in the   8'hA1 and zero data, one      9.2        \-           pass
                         handshake of an lrx read     withdrawal, A0 after relink
 calibrate_in_reset      calibrate written by force   8'hA1, CONTROL[1] reads 0     9.2        \-           pass
@@ -1540,8 +1550,10 @@ and the closed-loop model's own tests.
 --------------------
 
 ``make tb-full`` runs ``tb/run_tests.sh --full build/tb-full smoke
-tb_selfcheck`` with 4,000-cycle symbols, 3,200 payload words and 2,880-word
-observation frames. It is not part of ``make test``. It was run on an export
+tb_selfcheck release_offset_jump`` with 4,000-cycle symbols, 3,200 payload
+words and 2,880-word observation frames. It is not part of ``make test``.
+release_offset_jump is given in section 6.15. Before that test was added,
+the target was run on an export
 of commit 89f5163 (RTL and model unchanged since 06f16b4) with the testbench
 described here, and exited with status 0. The smoke_full case sends 8 layer
 frames under set 0 and commits set 1 (gain 2.5) at frame 4. The results are
@@ -2442,6 +2454,103 @@ delay term taken away, and show that a hold from the next subband and a hold
 tied to 0 each fail both ``kept_at_calibration`` and the expected alarms at
 the end (subbands 3 and 11 still in alarm, 8 cleared).
 
+6.15 Release offset written at the start of a release
+-----------------------------------------------------
+
+release_offset_jump writes RELEASE_OFFSET 20 times while frames flow, six
+layer frames apart. It lowers the offset from 160 and raises it back by every
+step from 1 to 10, and each write is an ``spi_write_at`` event that places
+SCK rising edge 48, the last data bit, at a chosen timer phase. With
++verbose the testbench reports the timer phase at which the new value
+reaches core, which was 18 cycles after edge 48 in every write. The values
+therefore reach core from 7 cycles before to 23 cycles after the old release
+phase R, that is from just before payload word 0 is read (phase R - 3) to
+subcarrier 6. The read index then jumps into the middle of a subcarrier in
+every change except those of 4 and 8.
+
+The writes are listed below with the result of the run on the RTL of
+040ed79. The outcome check names the first subcarrier that was neither its
+own payload nor zero on all eight antennas, and the last column gives the
+word that reached the framer in place of payload word 0 at the first failed
+assertion of antenna_tx. The In core column is the timer phase of the first
+cycle in which core holds the new value.
+
+=====  ==========  =======  =======  =======================  ==================
+Write  Change      Edge 48  In core  Outcome check            First assertion
+=====  ==========  =======  =======  =======================  ==================
+1      160 to 155  145      163      frame 10, subcarrier 4   index 0, not valid
+2      155 to 160  140      158      frame 16, subcarrier 1   index 5
+3      160 to 151  145      163      frame 22, subcarrier 5   index 0, not valid
+4      151 to 160  131      148      pass                     none
+5      160 to 158  145      163      frame 34, subcarrier 3   index 0, not valid
+6      158 to 160  148      166      frame 40, subcarrier 4   index 2
+7      160 to 150  135      153      frame 46, subcarrier 3   index 0, not valid
+8      150 to 160  150      168      frame 52, subcarrier 4   index 10
+9      160 to 159  165      183      frame 58, subcarrier 8   index 0, not valid
+10     159 to 160  154      171      frame 64, subcarrier 5   index 1
+11     160 to 157  142      158      frame 70, subcarrier 2   index 0, not valid
+12     157 to 160  145      163      frame 76, subcarrier 3   index 3
+13     160 to 154  150      168      frame 82, subcarrier 6   index 0, not valid
+14     154 to 160  136      153      frame 88, subcarrier 0   index 6
+15     160 to 153  140      158      frame 94, subcarrier 3   index 0, not valid
+16     153 to 160  148      166      frame 100, subcarrier 4  index 7
+17     160 to 152  145      163      pass                     index 0, not valid
+18     152 to 156  137      153      pass                     index 4
+19     156 to 152  151      168      pass                     index 0, not valid
+20     152 to 160  142      158      pass                     index 8
+=====  ==========  =======  =======  =======================  ==================
+
+``make tb`` with release_offset_jump, release_offset_write,
+release_offset_modulo and loop_offset_change took 4 min 10 s on that RTL,
+most of it the Verilator build. The three older tests passed, and
+release_offset_jump stopped in its first write, at 121.564 µs, with the line
+below (2 s of wall time alone with the model built):
+
+::
+
+   FAIL release_offset_jump: simulation stopped, %Error: antenna_tx.sv:482:
+   Assertion failed in card_tb.dut.antenna_link: antenna_tx: payload word 0
+   expected, ant_valid 0 ant_index 0 (known failure: ...)
+
+The outcome checks of the table come from the same model run again by hand
+with +verilator+error+limit+100000, with which Verilator reports every failed
+assertion and carries on. That run simulated 632 µs in 7.3 s of wall time,
+reported 313 failed assertions in 19 writes and ended with ``FAIL
+release_offset_jump: layer frame 10 subcarrier 4 at 121716000 ps, release
+offset written at 113584000 ps: neither its own payload nor zero, word 16
+expected c019e4860b29146d, seen 0000000000000000 (and 14 more)``. In that
+frame every payload word is zero except words 17 to 19, which equal words 9
+to 11 of the same layer frame. The weighting of subcarrier 2 was therefore
+sent at subcarrier 4 on antennas 2 to 7, with antennas 0 and 1 zero.
+
+release_offset_jump_full makes the same writes five frames apart at full
+size, with 160 to 158 placed at phase 151, and three more: 160 to 122 at
+phase 2,000 (in mid-frame), 122 to 114 at 110 and 114 to 122 at 105.
+``make tb-full`` took 3 min 14 s with the build. smoke and tb_selfcheck
+passed, and release_offset_jump stopped at the same assertion at
+353.564 µs. Run again by hand as above, it simulated 4.19 ms in 52 s,
+reported 297 failed assertions in 21 writes and failed the outcome check in
+14 writes, the short-frame ones except 160 to 150, which ended its frame at
+subcarrier 0. In write 5 words 18 and 19 of layer frame 27 equal its words
+14 and 15, so antennas 4 to 7 of subcarrier 3 were sent at subcarrier 4,
+with antennas 0 to 3 zero. The assertion failed in every write except 151 to
+160 and 160 to 122, among them 122 to 114 with ``payload word 0 expected,
+ant_valid 0 ant_index 0``.
+
+An earlier run by hand, before the rule below, also failed the bank flag
+check in three frames, those of the changes of -2, -1 and -3, for example ``antenna frame at 217596000
+ps: bank flag 0, payload word 0 from bank 1``. Each of them sent payload word
+0 as zero with the flag clear, which is what specification 5.2 requires when
+that word is not the expected one. The check had found word 0 at the
+weighting output one or two cycles off its slot, inside its slack of two
+cycles. In the window of a release offset change a clear flag is now also
+taken when payload word 0 leaves as zero, and the runs above used that rule.
+
+The placement check was run once on a bad input, a scratch case in which a
+sync_shift of 7 cycles reloads the timer while placed writes are sent. It
+failed with ``SCK rising edge 48 of a placed write at timer phase 138,
+expected 145``.
+
 7 Planted Faults
 ================
 
@@ -2577,7 +2686,8 @@ tb/known_failures.txt lists the tests that fail on the design as it stands,
 one line of ``test: reason`` each. A listed test still runs every time and
 counts as failed, but it does not fail tb/run_tests.sh. A listed test that
 passes fails the run until its line is removed. KNOWN_FAILURES can name
-another list. It is empty. loop_delay_calibration was on it while the
+another list. It holds release_offset_jump, which fails on the RTL of
+040ed79 (section 6.15). loop_delay_calibration was on it while the
 calibration replaced K over a set alarm (section 6.10), and spi_timing until
 the correction table was built, because CORRECTION_I and CORRECTION_Q read
 zero.
@@ -2598,10 +2708,14 @@ The script exited with status 1.
 
 The following are not covered by any run.
 
-* Full-size frames in CI. smoke and the closed-loop step have full-size
-  cases, run by ``make tb-full`` and ``make tb-loop-full`` outside CI. The
-  other tests ran at full size only once, from scratch copies of their
-  short-frame cases (section 6.4).
+* Full-size frames in CI. smoke, release_offset_jump and the closed-loop
+  step have full-size cases, run by ``make tb-full`` and ``make
+  tb-loop-full`` outside CI. The other tests ran at full size only once,
+  from scratch copies of their short-frame cases (section 6.4).
+* The ABSENT_WORDS count, the statistics and the snapshot across a
+  RELEASE_OFFSET write are not judged. release_offset_write,
+  release_offset_modulo and release_offset_jump judge the antenna frames,
+  the marker gaps, the latency, the lead and the read-back.
 * Toggle coverage is not measured. Line coverage is given in section 10.
 * The placed and routed netlist is not simulated. The synthesized netlist
   runs only smoke, tb_selfcheck and loop_step, with zero delay and without

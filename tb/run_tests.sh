@@ -32,7 +32,7 @@ all_tests=(smoke latency_resets link_loss_mute spi_weights_commit commit_phase_s
            loop_step loop_calibration loop_recalibration loop_empty_subbands loop_late_return loop_clamp
            loop_freeze loop_resets loop_registers loop_transfer_resets sync_reload core_phase_alarm first_cycle_spi
            core_start_skew core_clock_loss loop_offset_change
-           statistics stats_selfcheck release_offset_modulo clock_stop_in_read
+           statistics stats_selfcheck release_offset_modulo release_offset_jump clock_stop_in_read
            calibrate_in_reset loop_fold_saturation
            layer_skew_limit obs_skew_limit skew_selfcheck range_selfcheck
            loop_delay_step loop_delay_off loop_delay_limit loop_delay_switch loop_delay_clamp
@@ -42,7 +42,7 @@ size_suffix=
 frame_define=-DSHORT_FRAMES
 model_dir=$build/obj
 if (( full )); then
-  all_tests=(smoke tb_selfcheck)
+  all_tests=(smoke tb_selfcheck release_offset_jump)
   size_suffix=_full
   frame_define=
   model_dir=$build/obj_full
