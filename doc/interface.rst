@@ -191,11 +191,13 @@ the retries go on (specification 9.1). The fronthaul and front-end cards are
 assumed to be frequency-locked to ref_clk.
 
 sync_in is sampled by a flop in its own I/O cell (IOLOGIC), so the route from
-the pad to the flop is short and does not depend on the placement. The core
-clock at that flop can lie up to 2 ns either side of the ref_clk edge, because
-the phase check of the core start passes anywhere in that window (Clock and
-Reset Plan, section 5.3). The budget below gives the window around every
-ref_clk rising edge at the card pins in which sync_in must be stable.
+the pad to the flop is short and does not depend on the placement. ``make
+pnr`` fails a seed on which that flop is not in the I/O cell or the route is
+longer than the 0.05 ns of the budget below. The core clock at that flop can
+lie up to 2 ns either side of the ref_clk edge, because the phase check of
+the core start passes anywhere in that window (Clock and Reset Plan, section
+5.3). The budget below gives the window around every ref_clk rising edge at
+the card pins in which sync_in must be stable.
 
 ==========================================  ===========  ===========  =========================================
 Term                                        Setup (ns)   Hold (ns)    Source

@@ -1248,11 +1248,11 @@ stats_selfcheck         statistics vectors with one  the check names the changed
 release_offset_modulo   RELEASE_OFFSET 2,660, 4,095  taken modulo 500: latency     4.2        \-           pass
                         and 1,160 while frames flow  moved by 0, -65 and +65
                                                      cycles, lead, read-back
-release_offset_jump     RELEASE_OFFSET lowered and   every subcarrier its own      4.2        \-           fail, RTL of
-                        raised by 1 to 10 while      payload or zero on all                                040ed79
-                        frames flow, 20 writes       eight antennas, one frame                             (section
-                        placed to reach core just    lost at most, one marker                              6.15)
-                        before or in the first       gap, no failed RTL
+release_offset_jump     RELEASE_OFFSET lowered and   every subcarrier its own      4.2        \-           pass, failed
+                        raised by 1 to 10 while      payload or zero on all                                on the RTL of
+                        frames flow, 20 writes       eight antennas, one frame                             040ed79
+                        placed to reach core just    lost at most, one marker                              (section
+                        before or in the first       gap, no failed RTL                                    6.15)
                         subcarriers of a release     assertion
 clock_stop_in_read      layer clock stopped in the   8'hA1 and zero data, one      9.2        \-           pass
                         handshake of an lrx read     withdrawal, A0 after relink
@@ -2546,6 +2546,18 @@ weighting output one or two cycles off its slot, inside its slack of two
 cycles. In the window of a release offset change a clear flag is now also
 taken when payload word 0 leaves as zero, and the runs above used that rule.
 
+The release now passes the words of a subcarrier to the weighting only when
+they were read one after another from its word 0, and the framer's payload
+assertion leaves out the first frame at a new offset (specification 4.2).
+On 4addcc4, with that RTL, ``make tb`` with release_offset_jump,
+release_offset_write, release_offset_modulo, loop_offset_change, bank_flag,
+sync_reload and smoke passed 7 of 7, and ``make tb-full`` passed smoke,
+tb_selfcheck and release_offset_jump_full, in 8 min 6 s for both. No RTL
+assertion failed. In each of the 20 short-frame writes and the 23 full-size
+ones the antenna frame of the write was sent with zero payload on all eight
+antennas (``ended at subcarrier 0``), which specification 4.2 allows, and
+every other frame carried its own payload bit for bit.
+
 The placement check was run once on a bad input, a scratch case in which a
 sync_shift of 7 cycles reloads the timer while placed writes are sent. It
 failed with ``SCK rising edge 48 of a placed write at timer phase 138,
@@ -2686,8 +2698,9 @@ tb/known_failures.txt lists the tests that fail on the design as it stands,
 one line of ``test: reason`` each. A listed test still runs every time and
 counts as failed, but it does not fail tb/run_tests.sh. A listed test that
 passes fails the run until its line is removed. KNOWN_FAILURES can name
-another list. It holds release_offset_jump, which fails on the RTL of
-040ed79 (section 6.15). loop_delay_calibration was on it while the
+another list. It is empty. release_offset_jump was on it while the release
+sent another subcarrier's samples after a RELEASE_OFFSET write (section
+6.15), loop_delay_calibration while the
 calibration replaced K over a set alarm (section 6.10), and spi_timing until
 the correction table was built, because CORRECTION_I and CORRECTION_Q read
 zero.

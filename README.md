@@ -202,7 +202,6 @@ the following limits.
 
 | Issue | Reason | Status |
 |---|---|---|
-| A RELEASE_OFFSET write whose new value reaches core just before or in the first subcarriers of a release sends samples of another subcarrier on some antennas only, and stops the simulation at the framer's payload assertion | the read position can jump into the middle of a subcarrier, and the weighting unit still forms a sample from the cut group; the framer takes the new offset before its marker while the read position moves later, so the first frame at the new offset is checked as undisturbed | release_offset_jump and release_offset_jump_full fail on the RTL of 040ed79 (Card Testbench and Test Plan, section 6.15); listed in tb/known_failures.txt |
 | Seed 4 of 28d9c22 has not been routed to its end, so release 1.2 is not closed | its router was stopped by mistake 67 min into the release run, and two runs again alone were still on their last arcs, the second with 13 arcs left after 5 h 19 min of routing (Place and Route of the Card, Record, sections 22 and 22.5) | open; to finish, run `make pnr SEED=4` on 28d9c22 and the seed verdict (Place and Route of the Card, Record, section 22) |
 | Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.305 to 0.535 ns on the release seeds); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four release seeds (0.057 to 0.076 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
 | LMS engine out of context at 123.40 MHz against the 120 MHz aim (28d9c22), 3.4 MHz of margin | its worst path is the register read of the table RAM, from the EBR output through five LUTs of the field select; synthesis maps that select for area because it does not see the EBR's output delay | seeds 1 to 3 of 28d9c22 meet dsp (111.12 MHz or more, aim 94.5), where one CORDIC iteration or a path of the engine is the worst (Out-of-Context Unit Timing, Record, section 8) |
