@@ -1867,30 +1867,27 @@ not read, or the netlist, whose TRELLIS_FF model starts at its reset value.
 6.8 Release run
 ---------------
 
-``make release`` ran on the commit 28d9c22 (release 1.2 candidate) from a
-clean checkout, with the results below. Place and route of seed 4 was
-stopped by mistake while it routed, and ``make pnr SEED=4`` was run again in
-the same checkout and had not ended when this was written (Place and Route
-of the Card, Record, section 22). The first release run
-for 1.2, on 4324c06, passed every stage in the same way with 13 planted
-faults, the LMS engine in 1,558 runs and 98.19 % line coverage, but left
-core on seed 2 under its aim. Release 1.1 (9cf5215) passed the same way
-with 201 model tests, 48 card tests, 11 planted faults, 98.19 % line
-coverage and a latency of 1,118.763 ns, before the primitive models
-followed the vendor's (Primitive Models, Record). Release 1.0 (a45b66f) ran
-twice with 168 model tests, 38 card tests and 10 planted faults, all
-passing.
+``make release`` ran on the commit b46609a (release 1.3) from a clean
+checkout and passed every stage in 47 min, with the results below. The
+candidate for release 1.2, 28d9c22, passed every stage with 210 model tests,
+50 card tests, 18 planted faults and 98.21 % line coverage, but seed 4 of
+its place and route never ended (Place and Route of the Card, Record,
+section 22). Release 1.1 (9cf5215) passed the same way with 201 model
+tests, 48 card tests, 11 planted faults, 98.19 % line coverage and a latency
+of 1,118.763 ns, before the primitive models followed the vendor's
+(Primitive Models, Record). Release 1.0 (a45b66f) ran twice with 168 model
+tests, 38 card tests and 10 planted faults, all passing.
 
 ====================================  ==============================================
 Stage                                 Result
 ====================================  ==============================================
-model tests                           210 passed
+model tests                           228 passed
 unit testbenches                      8 of 8 pass, with their self-checks; the LMS
                                       engine in 1,626 runs
-card testbench, short frames          50 of 50 pass, no known failure
-planted faults                        18 caught (11 drawn; X1 to X5, X7 and X8
-                                      directed), 0 missed, F1 equivalent
-line coverage (section 10)            98.21 %, 2,751 of 2,801 lines
+card testbench, short frames          52 of 52 pass, no known failure
+planted faults                        19 caught (11 drawn; X1 to X8 directed),
+                                      0 missed, F1 equivalent
+line coverage (section 10)            98.22 %, 2,761 of 2,811 lines
 smoke and tb_selfcheck at full size   pass, 7 of 7 antenna frames bit for bit,
                                       latency 1,130.763 ns without wander
 loop_step_full                        pass, 700 frames and 232 corrections bit
@@ -1906,20 +1903,23 @@ netlist loop_step                     pass, 1,600 frames and 214 corrections bit
 four-state run                        pass, no X at a pin or in 45 register
                                       reads; the +inject_x run fails as required
                                       (3,578 failed X checks)
+place and route, four seeds           every seed met (Place and Route of the Card,
+                                      Record, section 23)
 ====================================  ==============================================
 
-loop_calibration_alarm and X6 came after the release commit, with no change
-to the RTL (section 6.13). CI ran on 9fdef0f, which holds them, from a clean
-clone with an empty HOME and passed with 51 of 51 card tests and 19 planted
-faults caught.
+release_offset_jump and its full-size case came after the release commit,
+with no change to the RTL (section 6.15). The release run's ``make tb-full``
+therefore ran smoke and tb_selfcheck only, and release_offset_jump_full was
+run with ``make tb-full`` on 4addcc4.
 
 The latency is 12 ns longer than release 1.1's, because the testbench's
 models of the DDR cells follow the vendor's latency (Primitive Models,
 Record); no RTL cycle was added. Release 1.1's 1,118.763 ns was one core
 cycle longer than in section 6.4, because the antenna framer's start inputs
 cross the device as register copies and the weighting pipeline holds the
-payload a cycle longer to match (specification 4.4). Every test that measures the latency found it identical after each
-reset and relink and equal on all eight antennas.
+payload a cycle longer to match (specification 4.4). Every test that
+measures the latency found it identical after each reset and relink and
+equal on all eight antennas.
 
 6.9 Delay term
 --------------

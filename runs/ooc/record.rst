@@ -266,3 +266,36 @@ folder of its own. A first form of the copy, taken at the start of a run
 from the selection by the incoming antenna, reached 116.24 MHz and gave
 9,361 for the unit, over the limit, and was not kept.
 
+
+9 Release 1.3
+=============
+
+Release 1.3 (b46609a) adds one register to the LMS engine, calibrating,
+which the synchronizer into ctrl now samples instead of an OR of two flops
+(Place and Route of the Card, Record, section 23). ``make unit-util`` in its
+release run gave the correlator and LMS 9,303 Comb cells, 5 DP16KD and 12
+MULT18X18D against the limits of 9,336, 5 and 13, and the fold 1,022, 1 and
+4 against 1,243, 1 and 4.
+
+``make ooc OOC_UNITS=lms_engine`` on the tree of a35a567, whose RTL is that
+of b46609a, missed the 120 MHz aim on the same path as 28d9c22, the table
+RAM read through five LUTs of the field select, with 0.54 ns more routing:
+
+::
+
+   clk-to-q 4.26  table_ram DOB13  ...  setup table_rd_data[28]  9.14 ns
+   5.16 ns logic, 3.98 ns routing
+
+========  ============  ===========  ======  ==========  ==========  ===========
+Commit    TRELLIS_COMB  TRELLIS_FF   DP16KD  MULT18X18D  Fmax (MHz)  Unit Comb
+========  ============  ===========  ======  ==========  ==========  ===========
+28d9c22   7,611         3,037        2       4           123.40      9,333
+b46609a   7,612         3,038        2       4           109.41      9,303
+========  ============  ===========  ======  ==========  ==========  ===========
+
+The path and its five LUTs are those of 28d9c22, so the miss comes from the
+placement of the engine alone, not from the new register, which lies on no
+path of the table read. On the whole device of the same release, dsp runs at
+109.84 to 116.66 MHz against the 94.5 MHz aim, and its worst path on the
+committed seed is a CORDIC iteration. The field select was not changed in
+this release.
