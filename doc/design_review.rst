@@ -33,7 +33,9 @@ setting every parameter of the vendor cells beside the bitstream's settings
 review of the per-antenna delay term's plan, given the requirements, the plan
 and the specification, before design work on the term, finding D6 from the
 loop study of the term, finding D7 from a card test of a calibration in
-service, and finding D8 from a second loop study of the walk of D6.
+service, and finding D8 from a second loop study of the walk of D6. Findings
+E1 to E4 came from cases worked through the RTL and the flow of the release
+1.2 candidate, 28d9c22.
 
 The fix in the table is the one that the specification takes, and the column
 Taken in gives its section, or flow where the fix lies in the build flow.
@@ -420,6 +422,23 @@ D8   Each turn of a subband that is not updated    Serious   A turn applies T wi
      radius, so a subband empty at 20 dB reached             truncated. Subbands 0 and 15 walk 0.000° per              model tests; LMS engine unit test
      1.2° in 1,000,000 updates and would reach               1,000 turns within 0.0009°; the middle
      the clamp in about 3 h.                                 subbands keep up to 0.015°.
+E1   A RELEASE_OFFSET write that reached core in   Serious   The words of a subcarrier reach the           4.2         release_offset_jump,               pass, 4addcc4
+     the first subcarriers of a release moved the            weighting only when they were read one after              release_offset_jump_full (fail on
+     read index into the middle of a subcarrier,             another from its word 0, so a cut subcarrier              040ed79)
+     and the weighting formed a sample from the              leaves as zero on all eight antennas.
+     cut group, so another subcarrier's samples
+     left on some antennas.
+E2   The framer's payload assertion failed on the  Low       The assertion leaves out that frame only,     flow        release_offset_jump with the       pass, 4addcc4
+     first frame at a new offset, which the                  and still checks every frame that no offset               assertions on
+     release moves into up to 16 cycles after the            change, timer reload or reset disturbed.
+     framer takes the value.
+E3   calibrating and the correction link's         Moderate  Both are registers of their own in their      clock and   make pnr crossing check (fails on  pass, record,
+     core_active each crossed through an OR of               launch domain, and the crossing check fails   reset 6     the routed paths of 040ed79 seed   b46609a, seeds 1-4
+     two flops that hand over on one edge, so                a path through logic into a synchronizer.                 1)
+     LMS_STATUS[0] could read 0 for one ctrl
+     cycle at the start of a calibration.
+E4   The sync_in budget rested on a placement of   Moderate  make pnr fails a seed with the flop in the    interface   make pnr on every seed; report     pass, record,
+     its flop in the I/O cell that no check held.            fabric or a pad route over 0.05 ns.           3.5         check on two bad inputs            b46609a, seeds 1-4
 ===  ============================================  ========  ============================================  ==========  =================================  ====================
 
 
