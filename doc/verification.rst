@@ -2901,10 +2901,11 @@ The lines are counted by the following rules.
 ------------
 
 The figures below come from ``make coverage`` in the release run on commit
-28d9c22 (release 1.2), in which every test passed (50 of the card testbench
-and 8 of the unit testbenches). The total is 2,751 of 2,801 lines, 98.21 %.
-The first release run for 1.2, on 4324c06, gave 2,719 of 2,769 lines,
-98.19 %. Release 1.1 (9cf5215, 48 card tests) gave 2,707 of 2,757 lines, 98.19 %,
+b46609a (release 1.3), in which every test passed (52 of the card testbench
+and 8 of the unit testbenches). The total is 2,761 of 2,811 lines, 98.22 %.
+The release 1.2 candidate, 28d9c22, gave 2,751 of 2,801 lines, 98.21 %, and
+the first release run for 1.2, on 4324c06, 2,719 of 2,769 lines, 98.19 %.
+Release 1.1 (9cf5215, 48 card tests) gave 2,707 of 2,757 lines, 98.19 %,
 release 1.0 (a45b66f, 38 card tests) 2,589 of 2,643 lines, 97.96 %. The
 first run, on commit 4c3e73a with 29 card tests, gave 2,524 of 2,578 lines,
 97.91 %.
@@ -2915,12 +2916,12 @@ The lines per file are given in the following table.
 File                      Lines    Reached    Percent
 ========================  =======  =========  =========
 adapt_path.sv             61       61         100.00
-antenna_tx.sv             172      157        91.28
+antenna_tx.sv             175      160        91.43
 card_top.sv               1        1          100.00
 cdc_sync.sv               9        9          100.00
 clock_reset.sv            118      117        99.15
 cordic.sv                 51       51         100.00
-corr_link.sv              97       97         100.00
+corr_link.sv              100      100        100.00
 correlator.sv             59       59         100.00
 crc32_word.sv             19       4          21.05
 fft_butterfly.sv          5        5          100.00
@@ -2929,10 +2930,10 @@ fft_delay.sv              11       11         100.00
 fft_stage_pair.sv         59       59         100.00
 frame_sync.sv             59       59         100.00
 host_weight_store.sv      63       62         98.41
-layer_rx.sv               233      227        97.42
+layer_rx.sv               236      230        97.46
 link_align.sv             71       71         100.00
 lms_bit_length.sv         15       15         100.00
-lms_engine.sv             169      169        100.00
+lms_engine.sv             170      170        100.00
 lms_subband.sv            224      224        100.00
 obs_capture.sv            50       50         100.00
 obs_fft.sv                30       30         100.00
@@ -2949,7 +2950,7 @@ symbol_timer.sv           27       27         100.00
 weight_fold.sv            126      126        100.00
 weight_path.sv            101      101        100.00
 weight_unit.sv            62       62         100.00
-total                     2,801    2,751      98.21
+total                     2,811    2,761      98.22
 ========================  =======  =========  =========
 
 The first run, on the RTL of commit d6f1911 with the same steps run by hand,
