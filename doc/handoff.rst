@@ -312,7 +312,8 @@ Python          3.13.5 with numpy 2.2.4, pytest 8.3.5,              model, vecto
 ``make test``. It then places and routes the four seeds (``make seeds``,
 committed seed 2) beside line coverage, the full-size runs, the netlist runs,
 the four-state run and the per-unit utilization, and ends with
-``make floorplan``. It must be run from a clean checkout of the release
+``make floorplan``. A seed still in nextpnr after PNR_LIMIT (7,200 s) is
+stopped and reported as not met. It must be run from a clean checkout of the release
 commit. The bitstream of the
 committed seed is build/pnr/seed2/card_top.bit. Its SHA-256 is computed with
 
@@ -321,20 +322,20 @@ committed seed is build/pnr/seed2/card_top.bit. Its SHA-256 is computed with
    sha256sum build/pnr/seed2/card_top.bit
 
 and is given in the following table. No bitstream is committed. The
-``make release`` run from a clean checkout of 28d9c22 gave this hash, and
-``make seeds`` in a second checkout of the same commit gave the same
-bitstream for seed 2. 28d9c22 is the release 1.2 candidate, because seed 4
-had not ended its routing. The first candidate for release 1.2, 4324c06, gave
-c919c6c58c8609b6b960c27b1cb53d4754b842c7e33849e05ba3b1ef248d030e and
-missed the 5 % aim for core on seed 2. Release 1.1 (9cf5215) gave
+``make release`` run from a clean checkout of b46609a (release 1.3) gave
+this hash, and ``make pnr SEED=2`` in a second checkout of the same commit
+gave the same bitstream. The candidate for release 1.2, 28d9c22, gave
+fc7ab5e9dd7fc410fd183d3aa67c8489d89062e79659bf98ba27670e0c11c8c8 but was
+never closed, because seed 4 had not ended its routing. Release 1.1
+(9cf5215) gave
 069023ba13f31d17dfedcd7c6f08ee22656e2e5476cbbf4de114dc2c8b8263db.
 
 ================  ================================================================
 Item              Value
 ================  ================================================================
-Release commit    28d9c22 (release 1.2 candidate)
+Release commit    b46609a (release 1.3)
 Bitstream         build/pnr/seed2/card_top.bit
-SHA-256           fc7ab5e9dd7fc410fd183d3aa67c8489d89062e79659bf98ba27670e0c11c8c8
+SHA-256           d9742ad6e6b727fc1b9112f8b648ed0c8c9d5c1e1c28fff42f69574a40dbb1a1
 ================  ================================================================
 
 9 Cell Settings in the Bitstream

@@ -1,4 +1,4 @@
-# falzarego-eq, release 1.2 candidate
+# falzarego-eq, release 1.3
 
 FPGA image of the eight-antenna beamforming and equalizer card. Eight
 frequency-domain layers arrive from the fronthaul card over LVDS, are weighted
@@ -60,7 +60,7 @@ fault compiles only what its change touches. Other targets:
 
 | Target | Does |
 |---|---|
-| `make pnr SEED=n` | synthesis, nextpnr-ecp5 with the LPF (heap placer, seed 2 unless given) and every DSP block on one clock, placement picture, report check, crossing check, DSP block check, ecppack |
+| `make pnr SEED=n` | synthesis, nextpnr-ecp5 with the LPF (heap placer, seed 2 unless given, stopped after PNR_LIMIT seconds, 7,200 by default) and every DSP block on one clock, placement picture, report check with the SPI and sync_in registers in their I/O cells, crossing check, DSP block check, ecppack |
 | `make seeds` | `make pnr` on seeds 1 to 4 side by side, every seed reported; the committed seed (2) and one other must meet |
 | `make floorplan` | where each unit sits on every seed of `make seeds`, and the sites of the I/O and clock cells (Floorplan, section 3) |
 | `make loop-study` | closed-loop study of the adaptation model, into runs/loop_study |
@@ -82,50 +82,48 @@ picture and the loop study's plots.
 
 ## Status
 
-Commit 28d9c22 is the candidate for release 1.2. `make release` ran on it
-from a clean checkout, and every stage passed but seed 4 of the place and
-route. Its router was stopped by mistake while it routed, and `make pnr
-SEED=4`, run again alone twice in the same checkout, had not ended after
-5 h 19 min of routing in the second run (Place and Route of the Card, Record, section 22).
-Seeds 1 to 3 meet every clock with the 5 % aim. Without seed 4 release
-1.2 is not closed, and release 1.1 (9cf5215) stays the release. A second checkout of
-28d9c22 gave the same bitstream for seed 2. Every figure below comes from that run unless its row names
-another commit or run. The commits after 28d9c22 add two card tests, a
-model event and expectation, testbench options, a directed fault and
-records, with no change to the RTL or the constraints. Short
-frames (`SHORT_FRAMES`) keep every rule of the specification but shrink a
-symbol to 500 core cycles and the FFT to 128 points, so the testbench
-covers many symbols. Their numerology is given in the FPGA Specification,
-section 1.1.
+Commit b46609a is release 1.3. `make release` ran on it from a clean
+checkout and passed every stage in 47 min: the tests, the four place-and-route
+seeds, line coverage, the full-size runs, the netlist runs, the four-state run
+and the per-unit utilization (Place and Route of the Card, Record, section
+23). Every seed meets every clock with the 5 % aim, and a second checkout of
+b46609a gave the same bitstream for seed 2. Release 1.3 replaces the release
+1.2 candidate 28d9c22, whose seed 4 never ended its routing. Every figure
+below comes from the release run unless its row names another commit or
+run. The commits after b46609a add the card test release_offset_jump and its
+full-size case, testbench options, documents and records, with no change to
+the RTL or the constraints. Short frames (`SHORT_FRAMES`) keep every rule of
+the specification but shrink a symbol to 500 core cycles and the FFT to 128
+points, so the testbench covers many symbols. Their numerology is given in
+the FPGA Specification, section 1.1.
 
 | Item | Figure | Commit, run |
 |---|---|---|
-| Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | 28d9c22, `make release` |
-| Model tests | 210 passed; 219 with the subband step of the model and its case; 228 with the case of loop_calibration_alarm_delay | 28d9c22, `make release`; 9fdef0f, CI; 4334d8c, pytest |
-| Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,626 runs against the model's update_antenna, with K kept through a calibration by a delay alarm (16 subbands), by a subband alarm (97) and by a subband alarm beside a replaced K (45) | 28d9c22, `make release` (Card Testbench and Test Plan, section 6.12) |
-| Top-level testbench, short frames | 50 of 50 tests pass, among them 23 closed-loop tests bit for bit against the model; loop_delay_calibration shows the alarms of antenna 6 kept through its calibration by its delay alarm, loop_delay_alarm the delay alarm at ALARM, ALARM_MASK bit 8 and irq_n, loop_fold_batch a fold start at every cycle of a correction batch; every correction written into the fold's table is range-tested in every test; no known failure | 28d9c22, `make release` (Card Testbench and Test Plan, sections 5 and 6.10) |
-| Calibration kept by subband alarms at the pins (loop_calibration_alarm) | 51 of 51 tests pass with it: four subbands of antennas 2 and 5 keep K by their own alarms, each between two replaced subbands and across the wrap of subbands 15 and 0, and their alarms stay; it fails with the hold read from the next subband and with the rule of release 1.1 | 9fdef0f, CI and `tb/run_tests.sh` (Card Testbench and Test Plan, section 6.13) |
-| Calibration kept with the delay term on (loop_calibration_alarm_delay) | passes with loop_calibration_alarm, loop_delay_calibration, loop_empty_subbands, loop_calibration and loop_recalibration: subbands 3, 8 and 11 of antenna 3 keep K by their own alarms with delta at 1.31° per subband and no delay alarm, 8 and 11 each beside an empty subband that keeps its K and a subband that takes a new one; it fails with the hold tied to 0 and with the hold read from the next subband | 4334d8c, `tb/run_tests.sh` with those six tests (Card Testbench and Test Plan, section 6.14) |
-| Planted faults | 18 caught, 0 missed: 11 drawn, F1 listed as equivalent, and the directed X1 (corr_busy out of the fold start), X2 (the correlator's lookup tied low), X3 (the CRC marker copy tied low), X4 and X5 (the calibration hold from the next subband, without the delay alarm), X7 (the receive framer's expected marker slot tied low) and X8 (the LMS engine's alarm copy tied low); 19 with X6 (the hold from the next subband, at the pins) | 28d9c22, `make release`; 9fdef0f, CI (Card Testbench and Test Plan, section 7) |
-| Full-size smoke test (`make tb-full`) | 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word | 28d9c22, `make release` |
-| Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, the 16 returning subbands within 0.471° of their need (9.3° at subbands 0 and 15 of the delayed antenna); no capture discarded as busy in either | 28d9c22, `make release` (Full-Size Closed-Loop Step, Record) |
-| Latency at the pins, layer marker to antenna marker | 1,130.763 ns at release_offset 160 with the testbench's DDR cell models that follow the vendor's, identical after every reset and relink and equal on all antennas; limit 3 µs | 28d9c22, latency_resets, domain_resets, every loop test and the full-size runs (Primitive Models, Record) |
-| Line coverage of rtl/, every test of `make tb` and `make unit` | 98.21 % (2,751 of 2,801 lines, limit 90 %); 50 lines not reached, each with its reason | 28d9c22, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
-| Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,130.763 ns), loop_step passes on the short-frame netlist (1,600 frames and 214 corrections bit for bit) | 28d9c22, `make release` (Netlist Simulation and Four-State Run, Record) |
-| Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,578 failed checks) | 28d9c22, `make release` |
-| Place and route, seeds 1 to 4 | every clock with hold and the 5 % aim, every routed-delay bound, crossing bound and DSP block check met on seeds 1 to 3, seed 4 not ended, with the SPI registers in their I/O cells, every bitstream packed: core 143.51, 144.07, 142.01 MHz (aim 131.25); lrx 164.93, 164.83, 152.56 MHz (aim 131.25); orx 128.04, 111.67, 111.47 MHz (aim 94.5); dsp 112.21, 116.39, 111.12 MHz (aim 94.5); ctrl 132.78, 132.71, 140.08 MHz; core-start launch spread 0.057, 0.065, 0.051 ns (bound 0.4) | 28d9c22, `make release`, seed 4 run again alone (Place and Route of the Card, Record, section 22) |
-| Crossings on the routed design | 909 paths between clocks on each of seeds 1 to 3, every one within the bound of its crossing | 28d9c22, `make release` (Place and Route of the Card, Record, section 22.2) |
-| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on seeds 1 to 3, after 12, 5, 5 multipliers were moved | 28d9c22, `make release` (Place and Route of the Card, Record, section 22) |
-| Pins of release 1.0 | `git diff a45b66f 28d9c22 -- constraints/card.lpf doc/pin_table.rst` prints nothing | 28d9c22 (Place and Route of the Card, Record, section 22.3) |
-| Bitstream of the committed seed | fc7ab5e9dd7fc410fd183d3aa67c8489d89062e79659bf98ba27670e0c11c8c8, the same in the release run and in `make seeds` in a second checkout | 28d9c22 (Beamforming and Equalizer Card, Hand-off, section 8) |
-| Utilization, seeds 1 to 3 | 30,578 TRELLIS_COMB, 23,022 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | 28d9c22, `make release` |
-| Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,333 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12), 3 LUTs to spare; fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | 28d9c22, `make release` (Out-of-Context Unit Timing, Record, section 8) |
-| Utilization per unit (`make unit-util`) | 28,898 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | 28d9c22, `make release` |
-| LMS engine out of context, with the delay term | 123.40 MHz against the 120 MHz aim; UPDATE_CYCLES 1,600 against 1,710 | 28d9c22, `make ooc OOC_UNITS=lms_engine` (Out-of-Context Unit Timing, Record, section 8) |
+| Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | b46609a, `make release` |
+| Model tests | 228 passed | b46609a, `make release` |
+| Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,626 runs against the model's update_antenna, with K kept through a calibration by a delay alarm (16 subbands), by a subband alarm (97) and by a subband alarm beside a replaced K (45) | b46609a, `make release` (Card Testbench and Test Plan, section 6.12) |
+| Top-level testbench, short frames | 52 of 52 tests pass, among them 23 closed-loop tests bit for bit against the model; loop_delay_calibration shows the alarms of antenna 6 kept through its calibration by its delay alarm, loop_delay_alarm the delay alarm at ALARM, ALARM_MASK bit 8 and irq_n, loop_fold_batch a fold start at every cycle of a correction batch, loop_calibration_alarm and loop_calibration_alarm_delay subbands that keep K by their own alarms; every correction written into the fold's table is range-tested in every test; no known failure | b46609a, `make release` (Card Testbench and Test Plan, sections 5, 6.10, 6.13 and 6.14) |
+| RELEASE_OFFSET written at the start of a release (release_offset_jump) | 20 writes in traffic, decreases and increases of 1 to 10, each reaching core from just before payload word 0 is read to subcarrier 6, and 23 at full size: no RTL assertion fails, each write's antenna frame leaves with zero payload on all eight antennas and every other frame bit for bit; on the RTL of 040ed79 it stops at the framer's payload assertion and, run past it, sends another subcarrier's weighting on some antennas in 15 of the 20 writes | 4addcc4, `make tb` and `make tb-full`; 19141a3, `make test` (Card Testbench and Test Plan, section 6.15) |
+| Planted faults | 19 caught, 0 missed: 11 drawn, F1 listed as equivalent, and the directed X1 (corr_busy out of the fold start), X2 (the correlator's lookup tied low), X3 (the CRC marker copy tied low), X4, X5 and X6 (the calibration hold from the next subband, without the delay alarm, and at the pins), X7 (the receive framer's expected marker slot tied low) and X8 (the LMS engine's alarm copy tied low) | b46609a, `make release` (Card Testbench and Test Plan, section 7) |
+| Full-size smoke test (`make tb-full`) | 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word | b46609a, `make release` |
+| Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, the 16 returning subbands within 0.471° of their need (9.3° at subbands 0 and 15 of the delayed antenna); no capture discarded as busy in either | b46609a, `make release` (Full-Size Closed-Loop Step, Record) |
+| Latency at the pins, layer marker to antenna marker | 1,130.763 ns at release_offset 160 with the testbench's DDR cell models that follow the vendor's, identical after every reset and relink and equal on all antennas; limit 3 µs | b46609a, latency_resets, domain_resets, every loop test and the full-size runs (Primitive Models, Record) |
+| Line coverage of rtl/, every test of `make tb` and `make unit` | 98.22 % (2,761 of 2,811 lines, limit 90 %); 50 lines not reached, each with its reason | b46609a, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
+| Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,130.763 ns), loop_step passes on the short-frame netlist (1,600 frames and 214 corrections bit for bit) | b46609a, `make release` (Netlist Simulation and Four-State Run, Record) |
+| Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,578 failed checks) | b46609a, `make release` |
+| Place and route, seeds 1 to 4 | every clock with hold and the 5 % aim, every routed-delay bound, crossing bound and DSP block check met on all four seeds, with the SPI and sync_in registers in their I/O cells (sync_in pad route 0.050 ns on every seed, budget 0.05), every bitstream packed: core 136.93, 149.19, 141.84, 136.71 MHz (aim 131.25); lrx 159.26, 162.23, 154.30, 145.75 MHz (aim 131.25); orx 125.41, 112.89, 111.58, 114.27 MHz (aim 94.5); dsp 110.52, 116.66, 115.18, 109.84 MHz (aim 94.5); ctrl 134.17, 136.31, 140.39, 139.78 MHz; core-start launch spread 0.042, 0.056, 0.040, 0.118 ns (bound 0.4); router 209, 1,541, 184, 160 s | b46609a, `make release` (Place and Route of the Card, Record, section 23) |
+| Crossings on the routed design | 907 paths between clocks on each seed, every one within the bound of its crossing, and every synchronizer fed straight from a register; the same check fails the routed paths of 040ed79 seed 1 on four paths through the ORs behind calibrating and core_active | b46609a, `make release`; 040ed79, `make pnr SEED=1` (Place and Route of the Card, Record, section 23.2) |
+| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on all four seeds, after 9, 0, 5, 3 multipliers were moved | b46609a, `make release` (Place and Route of the Card, Record, section 23) |
+| Pins of release 1.0 | `git diff a45b66f b46609a -- constraints/card.lpf doc/pin_table.rst` prints nothing | b46609a (Place and Route of the Card, Record, section 23.3) |
+| Bitstream of the committed seed | d9742ad6e6b727fc1b9112f8b648ed0c8c9d5c1e1c28fff42f69574a40dbb1a1, the same in the release run and in `make pnr SEED=2` in a second checkout | b46609a (Beamforming and Equalizer Card, Hand-off, section 8) |
+| Utilization, seeds 1 to 4 | 30,549 TRELLIS_COMB, 23,027 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | b46609a, `make release` |
+| Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,303 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12); fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | b46609a, `make release` (Out-of-Context Unit Timing, Record, section 9) |
+| Utilization per unit (`make unit-util`) | 28,855 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | b46609a, `make release` |
+| LMS engine out of context, with the delay term | 109.41 MHz, under the 120 MHz aim (known issues); UPDATE_CYCLES 1,600 against 1,710 | a35a567 (RTL of b46609a), `make ooc OOC_UNITS=lms_engine` (Out-of-Context Unit Timing, Record, section 9) |
 | Link timing budgets at the pins | margin per side: layer 0.280 ns, observation 0.669 ns, antenna 0.120 ns, with the assumed source, board and front-end figures marked; MISO 1.3 ns at 6.25 MHz | FPGA Interface Specification, sections 3.6 and 4.3 |
 | Pin and bank plan | every port placed with its ball and I/O type, checked against the plan; the committed Pin Table equals a fresh generation from the LPF | `make pins` in CI |
-| CI (`.ci/run` from a clean clone, empty HOME) | passed in 30 min 19 s with the stages one after another and the planted faults seven at a time, on a machine shared with other work: 219 model tests, 8 unit tests, 51 of 51 testbench tests, 19 faults caught | bb0271d, CI |
-| `make test` as CI runs it, from a clean clone with an empty environment | passed in 12 min 26 s with the stages side by side and the Verilator models compiled through ccache, one place-and-route run on the machine: 228 model tests, 8 unit tests, 52 of 52 testbench tests, 19 faults caught | 5bdfb66, `make test` (Card Testbench and Test Plan, section 6.1) |
+| CI (`.ci/run` from a clean clone, empty HOME) | passed in 704 s (11 min 44 s) with the stages side by side and the Verilator models compiled through ccache | 040ed79, CI |
+| `make test` as CI runs it, from a clean clone with an empty environment | passed in 13 min 5 s with the stages side by side and the Verilator models compiled through ccache, one place-and-route run on the machine: 228 model tests, 8 unit tests, 53 of 53 testbench tests with release_offset_jump, 19 faults caught | 19141a3, `make test` (Card Testbench and Test Plan, section 6.1) |
 | Loop study, mu = 1/8 | 1 dB, 10° step settled in 19 updates; stable at 80 and 96 µs; later returns discarded | dd65b3f, Loop Study, Record |
 | Loop study of the delay term, DELAY_MU 5, TURN_MIN 128 | 2 ns step with four subbands empty: within 0.244° on return (limit 1°); 5 ns step: subbands 2 to 13 within 0.165°, alarms only on subbands 0, 1 and 15, whose need is beyond 20°; 1 dB, 10° step with the term on equal bit for bit to the term off; switched on after a 2 ns drift with a largest step of 0.682° (one update 1.188°); D3 case at most 19.9997°; calibrated 6 ns observation delay within ±0.015° of delta | 0b6639e, Loop Study, Record |
 | Long-empty subbands with the turn without a mean error (review finding D6) | 1,000,000 updates at 20 dB, d = 5: subbands 0 and 15 empty within 0.684° of their need, 7 and 8 empty within 0.566° (limit 1°); walk per 1,000 turns -0.0000° (standard error 0.0009°), against +0.0896° in release 1.1 | f65a6c3, Loop Study, Record, section 7 |
@@ -141,14 +139,17 @@ alarm; a turn carries no mean
 error, so a subband left empty for 256 s returns within 1° of its need; the
 delay alarm reaches ALARM, its mask and irq_n as the model says; and a fold
 start placed against every cycle of a correction batch leaves the tables
-bit for bit. Every MULT18X18D has its CE lines high and its RST lines low.
-The term keeps the growth limits over release 1.0. Latency is far inside
-3 µs and identical after every reset and relink. Every clock, every
-routed-delay bound, crossing bound and DSP block check is met on the full
-device on seeds 1 to 3 with the 5 % aim, with the pins of release 1.0 (seed 4 had not ended),
-and the LMS engine placed alone meets its 120 MHz aim.
-Line coverage is above 90 %, and the four-state run shows no unknown output or register read after
-reset.
+bit for bit. A RELEASE_OFFSET write in traffic sends every subcarrier whole
+or zero on all eight antennas, wherever it reaches the release. Every
+MULT18X18D has its CE lines high and its RST lines low. The term keeps the
+growth limits over release 1.0. Latency is far inside 3 µs and identical
+after every reset and relink. Every clock, every routed-delay bound,
+crossing bound and DSP block check is met on the full device on all four
+seeds with the 5 % aim and the pins of release 1.0, every synchronizer is
+fed straight from a register, and the sync_in register sits in its pin's
+I/O cell on every seed. Line coverage is above 90 %, and the four-state run
+shows no unknown output or register read after reset. The LMS engine placed
+alone misses its 120 MHz aim (known issues).
 
 What is open is listed below. `make cell-settings`, which compares every
 cell setting with the text configuration, fails on the cleared modes of
@@ -202,15 +203,16 @@ the following limits.
 
 | Issue | Reason | Status |
 |---|---|---|
-| Seed 4 of 28d9c22 has not been routed to its end, so release 1.2 is not closed | its router was stopped by mistake 67 min into the release run, and two runs again alone were still on their last arcs, the second with 13 arcs left after 5 h 19 min of routing (Place and Route of the Card, Record, sections 22 and 22.5) | open; to finish, run `make pnr SEED=4` on 28d9c22 and the seed verdict (Place and Route of the Card, Record, section 22) |
 | Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.305 to 0.535 ns on the release seeds); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four release seeds (0.057 to 0.076 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
-| LMS engine out of context at 123.40 MHz against the 120 MHz aim (28d9c22), 3.4 MHz of margin | its worst path is the register read of the table RAM, from the EBR output through five LUTs of the field select; synthesis maps that select for area because it does not see the EBR's output delay | seeds 1 to 3 of 28d9c22 meet dsp (111.12 MHz or more, aim 94.5), where one CORDIC iteration or a path of the engine is the worst (Out-of-Context Unit Timing, Record, section 8) |
-| Resource figures differ from the requirements' estimates (28d9c22, `make unit-util`): 28,898 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,333 against 6,500, the register bus and statistics 5,123 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
+| LMS engine out of context at 109.41 MHz against the 120 MHz aim (RTL of b46609a); 28d9c22 gave 123.40 MHz on the same path | its worst path is the register read of the table RAM, from the EBR output through five LUTs of the field select, 0.54 ns longer in routing than on 28d9c22; synthesis maps that select for area because it does not see the EBR's output delay, and the field select was not changed in this release | all four seeds of b46609a meet dsp (109.84 MHz or more, aim 94.5), where one CORDIC iteration is the worst path on the committed seed (Out-of-Context Unit Timing, Record, section 9) |
+| Resource figures differ from the requirements' estimates (b46609a, `make unit-util`): 28,855 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,303 against 6,500, the register bus and statistics 5,133 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
 | No region or locked cell holds the core logic; 9 of the 20 placement groups (Antenna weighting unit 2, Antenna weighting unit 3, Antenna weighting unit 4, Antenna weighting unit 5, Antenna weighting unit 6, Antenna weighting unit 7, Weighting broadcast, gather and host weights, Weight fold and bank swap, Subband correlator and complex LMS) change their majority third between seeds 1, 2, 3 and 4 of 4324c06 | regions per weighting unit stalled both placers, and no run has shown a region to help | every seed meets; Floorplan, section 3 |
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
-| Synthesis maps logic off the deepest paths of the whole card for area, so a path of a fast clock can grow to eight or nine LUTs | abc9 is given one delay target, that of the card's critical path, and the clock domains are not known to it; the receive framer had eight LUTs from word_idle and put lrx at 127.99 MHz on one seed | the framer and the antenna framer's CRC marker are held in kept nets of four inputs (Card Testbench and Test Plan, section 6.11); seeds 1 to 3 of 28d9c22 meet every aim; other paths are found only by place and route |
-| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 241, 1,045, 214 s of routing on seeds 1 to 3 of 28d9c22 and seed 4 not ended after 5 h 19 min, and 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06, so `make release` takes one to three hours | the cause of the tails was not traced; nextpnr's router2 routes every seed of 28d9c22 in 130 to 291 s but misses core on all four, at 126.95 MHz at best with timing-driven ripup against the 131.25 MHz aim (Place and Route of the Card, Record, section 22.5); every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (28d9c22, 1df7cd8 and aceb2a1, seed 2) | listed (Place and Route of the Card, Record, sections 21 and 22) |
+| Synthesis maps logic off the deepest paths of the whole card for area, so a path of a fast clock can grow to eight or nine LUTs | abc9 is given one delay target, that of the card's critical path, and the clock domains are not known to it; the receive framer had eight LUTs from word_idle and put lrx at 127.99 MHz on one seed | the framer and the antenna framer's CRC marker are held in kept nets of four inputs (Card Testbench and Test Plan, section 6.11); every seed of b46609a meets every aim; other paths are found only by place and route |
+| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 209, 1,541, 184 and 160 s of routing on seeds 1 to 4 of b46609a, most of seed 2's on its last 100 arcs; seed 4 of 28d9c22 not ended after 5 h 19 min; 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06 | the cause of the tails was not traced; nextpnr's router2 routes every seed of 28d9c22 in 130 to 291 s but misses core on all four, at 126.95 MHz at best with timing-driven ripup against the 131.25 MHz aim (Place and Route of the Card, Record, section 22.5); every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (b46609a, 28d9c22, 1df7cd8 and aceb2a1, seed 2) | `make pnr` stops a seed still in nextpnr after PNR_LIMIT (7,200 s) and reports it as not met, so `make release` ends within about two and a half hours and reports every seed (Place and Route of the Card, Record, sections 22.5 and 23) |
+| A stop of the observation clock does not set ALARM bit 4 (observation loss), so it shows only in the link and clock status | ctrl holds orx in reset once it declares the clock stopped, and events of a domain in reset are ignored (specification 10.2); the layer link differs because core watches the lrx clock itself. Found by reading the RTL; no test places an observation clock stop with ALARM read | listed |
+| ABSENT_WORDS, the statistics and the snapshots are not judged across a RELEASE_OFFSET write | release_offset_write, release_offset_modulo and release_offset_jump judge the antenna frames, the marker gaps, the latency, the lead and the read-back | listed in the Card Testbench and Test Plan, section 9 |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
 | A calibration keeps K of every subband in alarm and of every subband of an antenna in delay alarm, so a chain at the clamp keeps its alarm but its K is not refreshed until the alarm clears | the need of a chain held at the clamp must still be measured (specification 7.3.3) | as specified; loop_delay_calibration passes on ab82810 and later, loop_calibration_alarm on 9fdef0f, loop_calibration_alarm_delay on 4334d8c |
