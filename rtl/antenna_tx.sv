@@ -445,9 +445,11 @@ module antenna_tx
   // A timer reload, an offset change or a core reset inside a frame shifts
   // or stops the payload, so that frame is not checked. frame_disturbed is
   // set by frame_rst, which also keeps the check off during that reset.
-  // The first frame at a new offset is not checked either, because the
-  // release moves its read position up to 16 cycles after the framer takes
-  // the value, and only at a subcarrier boundary.
+  // The release moves its read position up to 16 cycles after the framer
+  // takes a new offset, and only at a subcarrier boundary, so the frame in
+  // which that happens is not checked either: the first frame at the new
+  // offset for a value taken between frames, and the frame that starts at
+  // the old offset for a value taken in a start cycle.
   logic [11:0] phase_expected;
   logic        frame_disturbed;
   logic        offset_fresh;
@@ -465,10 +467,10 @@ module antenna_tx
       phase_expected <= timer_phase == LAST_PHASE ? '0 : timer_phase + 12'd1;
       start_before   <= start;
       start_before_2 <= start_before;
-      if (start)             offset_fresh <= offset_taken;
+      if (start)             offset_fresh <= 1'b0;
       else if (offset_taken) offset_fresh <= 1'b1;
       if (start)
-        frame_disturbed <= offset_fresh;
+        frame_disturbed <= offset_fresh || offset_taken;
       else if (timer_phase != phase_expected || release_offset != offset_active || core_rst)
         frame_disturbed <= 1'b1;
     end
