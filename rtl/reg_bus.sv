@@ -306,6 +306,20 @@ module reg_bus
     else         pll_alarm_last <= pll_alarm;
   end
 
+  // A stopped observation clock freezes orx, so orx cannot flag that loss,
+  // and ctrl holds orx in reset from the cycle in which it declares the stop.
+  // ctrl therefore flags it itself in that cycle, when the link was up, as
+  // core does for the layer link. orx has not yet been seen in reset then.
+  logic orx_clock_present_last;
+  logic obs_clock_loss;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) orx_clock_present_last <= 1'b0;
+    else          orx_clock_present_last <= orx_clock_present;
+  end
+
+  assign obs_clock_loss = orx_clock_present_last && !orx_clock_present && obs_up_seen;
+
   // A source reset clears its toggle and shows as one false pulse, so events
   // from a domain are taken only once it has settled.
   logic [ALARMS-1:0] alarm_events;
@@ -315,7 +329,7 @@ module reg_bus
     pll_alarm && !pll_alarm_last,
     corr_alarm_seen && settled[DSP],
     obs_crc_event   && settled[ORX],
-    obs_loss_event  && settled[ORX],
+    (obs_loss_event || obs_clock_loss) && settled[ORX],
     layer_crc_event && settled[LRX],
     sync_event      && settled[CORE] && ctrl_settled,
     arrival_event   && settled[CORE],
