@@ -307,8 +307,6 @@ module lms_engine
   // ---------------------------------------------------------------- register port
   logic [8:0]  register_addr;
   logic [35:0] register_read;
-  logic [1:0]  register_field;
-  logic        register_valid;
 
   always_comb begin
     case (table_rd_addr[8:7])
@@ -318,19 +316,38 @@ module lms_engine
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    register_read  <= table_ram[register_addr];
-    register_field <= table_rd_addr[8:7];
-    register_valid <= reference_valid[table_rd_addr[6:0]];
-  end
+  // The field is decoded beside the RAM read, with an invalid reference
+  // entry folded in, because the EBR output comes late in the cycle. Bits
+  // 0 to 17 select one of three words, and bits 18 to 31 take either the
+  // reference word or one sign bit shared by all of them.
+  logic field_correction_i;
+  logic field_low;
+  logic field_correction_q;
+  logic field_reference;
+  logic field_delay;
+  logic field_sign;
 
   always_ff @(posedge clk) begin
-    case (register_field)
-      2'b00:   table_rd_data <= 32'($signed(register_read[35:18]));
-      2'b01:   table_rd_data <= 32'($signed(register_read[17:0]));
-      2'b10:   table_rd_data <= register_valid ? register_read[31:0] : '0;
-      default: table_rd_data <= 32'($signed(register_read[31:16]));
-    endcase
+    register_read      <= table_ram[register_addr];
+    field_correction_i <= table_rd_addr[8:7] == 2'b00;
+    field_correction_q <= table_rd_addr[8:7] == 2'b01;
+    field_reference    <= table_rd_addr[8:7] == 2'b10 && reference_valid[table_rd_addr[6:0]];
+    field_low          <= table_rd_addr[8:7] == 2'b01
+                          || (table_rd_addr[8:7] == 2'b10 && reference_valid[table_rd_addr[6:0]]);
+    field_delay        <= table_rd_addr[8:7] == 2'b11;
+  end
+
+  assign field_sign = (field_correction_i && register_read[35])
+                   || (field_correction_q && register_read[17])
+                   || (field_delay && register_read[31]);
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 18; b++)
+      table_rd_data[b] <= (field_correction_i && register_read[18 + b])
+                       || (field_low && register_read[b])
+                       || (field_delay && register_read[b < 16 ? 16 + b : 31]);
+    for (int b = 18; b < 32; b++)
+      table_rd_data[b] <= field_sign || (field_reference && register_read[b]);
     table_rd_q <= register_read[17:0];
   end
 
