@@ -2581,12 +2581,12 @@ F3   weight_unit, saturation       204   invert_condition  smoke                
 F4   antenna_tx, CRC enable        248   swap_plus_minus   sync_reload           caught
 F5   weight_fold, fold reset       117   invert_condition  smoke                 caught
 F6   correlator, run start         88    invert_condition  loop_step             caught
-F7   lms_subband, rotation load    561   invert_condition  loop_step             caught
+F7   lms_subband, rotation load    587   invert_condition  loop_step             caught
 F8   obs_capture, capture close    82    invert_condition  loop_step             caught
 F9   corr_link, request release    92    invert_condition  loop_transfer_resets  caught
 F10  adapt_path, correlate start   207   invert_condition  loop_step             caught
 F11  corr_link, dsp reset          130   invert_condition  loop_step             caught
-F12  lms_subband, turned result    638   invert_condition  loop_delay_limit      caught
+F12  lms_subband, turned result    665   invert_condition  loop_delay_limit      caught
 ===  ============================  ====  ================  ====================  ==========
 
 F1 counts the layer-up cycles down instead of up, so the count reaches its
@@ -2608,7 +2608,9 @@ loop_transfer_resets checked the order of the handshake. With F9 planted on
 commit eac4428 that test failed with ``correction request withdrawn at
 2287562667 ps before the acknowledge (and 91 more)``, and it now runs F9.
 The rows of F5, F9 and F11 follow their lines, which the transfer rework
-moved.
+moved. F7 and F12 follow theirs after the CORDIC input was registered a
+cycle ahead (section 6.18), and F7 now inverts the rotation select of that
+register.
 
 F12 lies in the delay term. plant_faults.py draws a line from a whole file,
 so the draw was made on a scratch copy of the table with seeds 1, 2 and so
@@ -2642,15 +2644,15 @@ X2   adapt_path, correlator        284   lookup tied low   correlator_lookup    
      lookup
 X3   antenna_tx, CRC marker copy   369   crc_marker tied   crc_marker_copy         caught
                                          low
-X4   lms_engine, calibration hold  398   alarm of the      unit_lms                caught
+X4   lms_engine, calibration hold  426   alarm of the      unit_lms                caught
                                          next subband
-X5   lms_engine, calibration hold  398   delay alarm       unit_lms                caught
+X5   lms_engine, calibration hold  426   delay alarm       unit_lms                caught
                                          taken out
-X6   lms_engine, calibration hold  398   alarm of the      loop_calibration_alarm  caught
+X6   lms_engine, calibration hold  426   alarm of the      loop_calibration_alarm  caught
                                          next subband
 X7   frame_sync, expected marker   181   marker_expected   frame_sync_slots        caught
      slot                                tied low
-X8   lms_engine, alarm copy        524   alarm_copy tied   lms_alarm_copy          caught
+X8   lms_engine, alarm copy        552   alarm_copy tied   lms_alarm_copy          caught
                                          low
 ===  ============================  ====  ================  ======================  ==========
 

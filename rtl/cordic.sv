@@ -77,6 +77,17 @@ module cordic #(
   // remaining angle, so both count the angle down on a counterclockwise step.
   assign counterclockwise = rotating ? !angle[ANGLE_WIDTH-1] : y[WIDTH-1];
 
+  // Each subtraction is an addition of the inverted operand with a carry in,
+  // so a step takes one carry chain per register and no select after it.
+  logic signed [WIDTH-1:0]       x_step;
+  logic signed [WIDTH-1:0]       y_step;
+  logic signed [ANGLE_WIDTH-1:0] angle_step;
+
+  assign x_step     = x + (y_shifted ^ {WIDTH{counterclockwise}}) + WIDTH'(counterclockwise);
+  assign y_step     = y + (x_shifted ^ {WIDTH{!counterclockwise}}) + WIDTH'(!counterclockwise);
+  assign angle_step = angle + (arctangent(shift) ^ {ANGLE_WIDTH{counterclockwise}})
+                      + ANGLE_WIDTH'(counterclockwise);
+
   always_ff @(posedge clk) begin
     if (vector_load) begin
       rotating  <= 1'b0;
@@ -102,15 +113,9 @@ module cordic #(
       angle     <= in_angle;
     end else if (iteration != 5'(ITERATIONS)) begin
       iteration <= iteration + 1'b1;
-      if (counterclockwise) begin
-        x     <= x - y_shifted;
-        y     <= y + x_shifted;
-        angle <= angle - arctangent(shift);
-      end else begin
-        x     <= x + y_shifted;
-        y     <= y - x_shifted;
-        angle <= angle + arctangent(shift);
-      end
+      x         <= x_step;
+      y         <= y_step;
+      angle     <= angle_step;
     end
   end
 

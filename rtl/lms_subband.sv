@@ -77,20 +77,30 @@ module lms_subband (
     return now == 7'(target - 1);
   endfunction
 
+  logic candidate_next;
+  logic rotate_next;
+  logic needed_next;
+  logic slope_next;
+
+  assign candidate_next = active && !finish && at(phase, CANDIDATE_PHASE);
+  assign rotate_next    = active && !finish && at(phase, ROTATE_PHASE);
+  assign needed_next    = active && !finish && at(phase, ALARM_PHASE);
+  assign slope_next     = closing && at(phase, SLOPE_PHASE);
+
   always_ff @(posedge clk) begin
     divide_load      <= active && at(phase, finish ? FINISH_DIVIDE_PHASE : UPDATE_DIVIDE_PHASE);
-    candidate_load   <= active && !finish && at(phase, CANDIDATE_PHASE);
-    turn_load        <= active && !finish && at(phase, CANDIDATE_PHASE) && skip && turn;
+    candidate_load   <= candidate_next;
+    turn_load        <= candidate_next && skip && turn;
     test_strobe      <= at(phase, TEST_PHASE);
     clamping         <= !finish && phase >= 7'(CLAMP_PHASE - 1);
-    rotate_load      <= active && !finish && at(phase, ROTATE_PHASE);
-    needed_load      <= active && !finish && at(phase, ALARM_PHASE);
+    rotate_load      <= rotate_next;
+    needed_load      <= needed_next;
     result_strobe    <= active && at(phase, RESULT_PHASE);
     weighting        <= at(phase, WEIGHT_PHASE) || at(phase, WEIGHT_PHASE + 1);
     weight_real_load <= at(phase, WEIGHT_PHASE + 2);
     weight_imag_load <= at(phase, WEIGHT_PHASE + 3);
     pair_strobe      <= active && !finish && at(phase, PAIR_PHASE);
-    slope_load       <= closing && at(phase, SLOPE_PHASE);
+    slope_load       <= slope_next;
     steady           <= !closing && skip;
   end
 
@@ -177,9 +187,15 @@ module lms_subband (
     q_fine   <= 17'(q_coarse >> q_fine_amount);
   end
 
+  logic signed [17:0] cn_next_i;
+  logic signed [17:0] cn_next_q;
+
+  assign cn_next_i = c_round ? 18'((c_fine_i + 19'sd1) >>> 1) : 18'(c_fine_i);
+  assign cn_next_q = c_round ? 18'((c_fine_q + 19'sd1) >>> 1) : 18'(c_fine_q);
+
   always_ff @(posedge clk) begin
-    cn_i <= c_round ? 18'((c_fine_i + 19'sd1) >>> 1) : 18'(c_fine_i);
-    cn_q <= c_round ? 18'((c_fine_q + 19'sd1) >>> 1) : 18'(c_fine_q);
+    cn_i <= cn_next_i;
+    cn_q <= cn_next_q;
     qn   <= q_fine;
   end
 
@@ -476,14 +492,15 @@ module lms_subband (
     e_fine_q <= 21'(e_coarse_q >>> e_amount[2:0]);
   end
 
+  logic signed [19:0] e_next_i;
+  logic signed [19:0] e_next_q;
+
+  assign e_next_i = zero ? '0 : e_round ? 20'((e_fine_i + 21'sd1) >>> 1) : 20'(e_fine_i);
+  assign e_next_q = zero ? '0 : e_round ? 20'((e_fine_q + 21'sd1) >>> 1) : 20'(e_fine_q);
+
   always_ff @(posedge clk) begin
-    if (zero) begin
-      e_i <= '0;
-      e_q <= '0;
-    end else begin
-      e_i <= e_round ? 20'((e_fine_i + 21'sd1) >>> 1) : 20'(e_fine_i);
-      e_q <= e_round ? 20'((e_fine_q + 21'sd1) >>> 1) : 20'(e_fine_q);
-    end
+    e_i <= e_next_i;
+    e_q <= e_next_q;
   end
 
   // ---------------------------------------------------------------- LMS step
@@ -500,7 +517,7 @@ module lms_subband (
   logic signed [20:0] step_i;
   logic signed [20:0] step_q;
   logic signed [20:0] v_i;
-  logic signed [20:0] v_q;
+  logic signed [17:0] v_q;
 
   assign target_i = closing ? cordic_angle : 21'(e_i);
   assign base_i   = closing ? 18'(delay) : theta_i;
@@ -525,9 +542,15 @@ module lms_subband (
     step_q <= mu == '0 ? step_pre_q : (step_pre_q + 21'sd1) >>> 1;
   end
 
+  logic signed [20:0] v_next_i;
+  logic signed [20:0] v_next_q;
+
+  assign v_next_i = 21'(base_i) + step_i;
+  assign v_next_q = 21'(theta_q) + step_q;
+
   always_ff @(posedge clk) begin
-    v_i <= 21'(base_i) + step_i;
-    v_q <= 21'(theta_q) + step_q;
+    v_i <= v_next_i;
+    v_q <= 18'(v_next_q);
   end
 
   // ---------------------------------------------------------------- delay filter
@@ -557,19 +580,22 @@ module lms_subband (
   logic        [37:0] scaled_radius;
   logic        [19:0] start_radius;
 
-  always_comb begin
-    if (rotate_load) begin
-      cordic_in_x = 21'(start_radius);
-      cordic_in_y = '0;
-    end else if (needed_load) begin
-      cordic_in_x = 21'(e_i);
-      cordic_in_y = 21'(e_q);
-    end else if (slope_load) begin
-      cordic_in_x = 21'(cn_i);
-      cordic_in_y = 21'(cn_q);
+  // The input is selected a cycle ahead, from the values that the source
+  // registers take in the load cycle, so that the CORDIC's load negation
+  // starts from a register.
+  always_ff @(posedge clk) begin
+    if (rotate_next) begin
+      cordic_in_x <= 21'(start_radius);
+      cordic_in_y <= '0;
+    end else if (needed_next) begin
+      cordic_in_x <= 21'(e_next_i);
+      cordic_in_y <= 21'(e_next_q);
+    end else if (slope_next) begin
+      cordic_in_x <= 21'(cn_next_i);
+      cordic_in_y <= 21'(cn_next_q);
     end else begin
-      cordic_in_x = v_i;
-      cordic_in_y = v_q;
+      cordic_in_x <= v_next_i;
+      cordic_in_y <= v_next_q;
     end
   end
 
@@ -613,9 +639,10 @@ module lms_subband (
   end
 
   // x0 = round18(r x GAIN_INVERSE), truncated in a turn
+  assign start_radius = 20'((scaled_radius + {20'b0, !(skip && turn), 17'b0}) >> 18);
+
   always_ff @(posedge clk) begin
     scaled_radius <= 38'({product[0], 10'b0}) + 38'(product[1]);
-    start_radius  <= 20'((scaled_radius + {20'b0, !(skip && turn), 17'b0}) >> 18);
   end
 
   // ---------------------------------------------------------------- result
@@ -636,7 +663,7 @@ module lms_subband (
     end else begin
       if (skip && !turn)           result <= theta;
       else if (skip)               result <= {clamped_i, clamped_q};
-      else if (candidate_in_range) result <= {18'(v_i), 18'(v_q)};
+      else if (candidate_in_range) result <= {18'(v_i), v_q};
       else                         result <= {clamped_i, clamped_q};
       result_updated <= !skip;
     end
