@@ -711,7 +711,8 @@ Writing 1 clears a bit, but an event in the same cycle wins, bit 6 sets
 again while any bit of CORR_ALARM[15:0] stays set, and bit 8 while any delay
 alarm stays set. Events from a domain are ignored
 while it is in reset and for 7 ctrl cycles after, so an orx reset alone does
-not set bit 4. ALARM, ALARM_MASK and the RESET timers are cleared only by the
+not set bit 4. A stop of the observation clock while the link is up sets
+bit 4 when ctrl declares the clock stopped. ALARM, ALARM_MASK and the RESET timers are cleared only by the
 full-card reset. irq_n is low while the bitwise AND of ALARM and ALARM_MASK is
 not zero, and alarm_n is low while ALARM is not zero, regardless of the mask.
 

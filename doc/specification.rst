@@ -380,7 +380,8 @@ Word            Name              Content
 ==============  ================  ==============================================
 
 The CRC covers words 1 to 2,306. Alignment and link loss follow the rules of
-the layer link, with 2,880 words per frame.
+the layer link, with 2,880 words per frame, except that a stopped forwarded
+clock is declared by ctrl (section 9.2), within 0.5 µs of the last edge.
 
 6.3 Capture
 -----------
@@ -1276,7 +1277,10 @@ left it, even when an update of the entry falls between the two frames.
 ALARM bits are set by events and cleared by writing 1. A layer link that was up
 and is lost sets bit 0, also when an lrx reset takes it down. A RESET write
 that resets lrx and core together (0x03 or 0x0F, for example) leaves bit 0
-clear, because core, which sees the loss, is then in reset. An orx reset does
+clear, because core, which sees the loss, is then in reset. An observation
+link that was up and is lost sets bit 4, also when its clock stops. ctrl sets
+the bit itself in the cycle in which it declares the clock stopped, because
+orx, frozen and then held in reset, cannot report that loss. An orx reset does
 not set bit 4. An event wins over a clear in the same cycle. Events from a
 domain are ignored while it is in reset and for 7 ctrl cycles after. Bit 6 is
 the OR of CORR_ALARM[15:0] of all antennas and bit 8 the OR of the eight delay
