@@ -969,6 +969,9 @@ module card_tb;
       "stats_read": if (has_args(item, 1)) stats_read(15'(parse_number(item.args[0])), value, status);
       "snapshot":   if (has_args(item, 1)) take_snapshot(item.args[0].atoi());
 
+      "obs_clock_loss":  if (has_args(item, 1)) obs_clock_loss(item.args[0].atoi());
+      "obs_reset_quiet": if (has_args(item, 1)) obs_reset_quiet(item.args[0]);
+
       "obs_link_stop": if (has_args(item, 1)) begin
         real length = real'(parse_number(item.args[0])) * 4.0 * OBS_UI_PS;
         obs_link.stop_until_ps = $realtime + length;
@@ -1088,6 +1091,137 @@ module card_tb;
 
     set_skew(link, lane, restore_bits);
     wait_link_up(link, led);
+  endtask
+
+  // ==========================================================================
+  // Observation link loss against ALARM bit 4
+  // ==========================================================================
+
+  // ctrl declares a stopped clock after 16 ctrl cycles without an edge. The
+  // limit leaves room for the clock synchronizer and the output flop.
+  localparam longint OBS_LOSS_ALARM_PS = 1_000_000;
+
+  longint irq_n_falls [$];
+  int     obs_losses;
+
+  always @(negedge irq_n) irq_n_falls.push_back($time);
+
+  function automatic longint first_fall(longint falls [$], longint from, longint last);
+    foreach (falls[i]) if (falls[i] >= from && falls[i] <= last) return falls[i];
+    return -1;
+  endfunction
+
+  task automatic obs_link_steady(string when, output bit steady);
+    logic [31:0] value;
+    logic [7:0]  status;
+    spi.read_reg(REG_LINK_STATUS, value, status);
+    steady = status == STATUS_OK && value[1] && value[3];
+    if (!steady) fail($sformatf("LINK_STATUS %08x status %02x %s, observation link and clock expected", value,
+                                status, when));
+    check_alarm(32'h0, when);
+  endtask
+
+  // The link is taken as back once status_led[1] lights after a fall and
+  // LINK_STATUS agrees.
+  task automatic wait_obs_relink(string cause, longint from, bit down_known);
+    longint      limit     = from + SKEW_RELINK_SYMBOLS * SYMBOL_PS;
+    bit          down_seen = down_known;
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    while ($time < limit && !(down_seen && status_led[1] === 1'b1)) begin
+      #(100_000);
+      if (status_led[1] !== 1'b1) down_seen = 1'b1;
+    end
+    if (!down_seen) begin
+      fail($sformatf("observation link never went down after the %s", cause));
+      return;
+    end
+    if (status_led[1] !== 1'b1) begin
+      fail($sformatf("observation link not up within %0d symbols of the %s", SKEW_RELINK_SYMBOLS, cause));
+      return;
+    end
+
+    spi.read_reg(REG_LINK_STATUS, value, status);
+    if (status != STATUS_OK || !value[1] || !value[3])
+      fail($sformatf("LINK_STATUS %08x status %02x with status_led[1] lit after the %s", value, status, cause));
+    else
+      $display("[%0t] observation link up again %0d ns after the %s, LINK_STATUS %08x", $time,
+               ($time - from) / 1000, cause, value);
+  endtask
+
+  // obs_clk and the data stop for the given number of observation words.
+  // LINK_STATUS is read from the stop on, so that the read is issued while
+  // the clock is still stopped.
+  task automatic obs_clock_loss(int words);
+    real         length = real'(words) * 4.0 * OBS_UI_PS;
+    logic [7:0]  mask   = config_value.exists(REG_ALARM_MASK) ? config_value[REG_ALARM_MASK][7:0] : 8'd0;
+    string       cause;
+    bit          steady;
+    longint      stop;
+    longint      issue;
+    longint      alarm_at;
+    longint      irq_at;
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    obs_losses++;
+    cause = $sformatf("observation clock stop %0d", obs_losses);
+    obs_link_steady({"before the ", cause}, steady);
+    if (!steady) return;
+
+    wait (!spi.busy);
+    stop  = $time;
+    issue = stop + READ_ISSUE_BIT * SCK_PERIOD_PS + SCK_PERIOD_PS / 2;
+    obs_link.stop_until_ps = $realtime + length;
+    $display("[%0t] %s for %0.0f ns, ALARM_MASK %02x", $time, cause, length / 1000.0, mask);
+    spi.read_reg(REG_LINK_STATUS, value, status);
+    $display("[%0t] LINK_STATUS %08x status %02x issued in the %s", $time, value, status, cause);
+    if (status != STATUS_OK || value[1] || value[3])
+      fail($sformatf("LINK_STATUS %08x status %02x issued %0d ns into the %s of %0.0f ns", value, status,
+                     (issue - stop) / 1000, cause, length / 1000.0));
+    wait_obs_relink(cause, stop, 1'b1);
+
+    // bit 4 alone, at alarm_n and at irq_n when unmasked
+    alarm_at = first_fall(alarm_n_falls, stop, $time);
+    irq_at   = first_fall(irq_n_falls, stop, $time);
+    $display("[%0t] %s: alarm_n fell after %0d ns, irq_n after %0d ns", $time, cause,
+             alarm_at < 0 ? -1 : (alarm_at - stop) / 1000, irq_at < 0 ? -1 : (irq_at - stop) / 1000);
+    if (alarm_at < 0 || alarm_at - stop > OBS_LOSS_ALARM_PS)
+      fail($sformatf("alarm_n not low within %0d ns of the %s", OBS_LOSS_ALARM_PS / 1000, cause));
+    if (mask[4] && (irq_at < 0 || irq_at - stop > OBS_LOSS_ALARM_PS))
+      fail($sformatf("irq_n not low within %0d ns of the %s with ALARM_MASK %02x", OBS_LOSS_ALARM_PS / 1000,
+                     cause, mask));
+    if (!mask[4] && irq_at >= 0)
+      fail($sformatf("irq_n fell %0d ns after the %s with ALARM_MASK %02x", (irq_at - stop) / 1000, cause, mask));
+    check_alarm(32'h10, {"after the ", cause});
+
+    spi.write_reg(REG_ALARM, 32'h10, status);
+    if (status != STATUS_OK) fail($sformatf("ALARM clear after the %s ended with %02x", cause, status));
+    check_alarm(32'h0, {"with bit 4 cleared after the ", cause});
+  endtask
+
+  // A RESET write of one domain with the observation link up. Events of a
+  // domain in reset are ignored, so an orx reset must leave ALARM clear.
+  task automatic obs_reset_quiet(string domain);
+    int          bit_number = (domain == "lrx") ? 0 : (domain == "core") ? 1 : (domain == "orx") ? 2 : 3;
+    string       cause      = {domain, " RESET write"};
+    bit          steady;
+    longint      start;
+    longint      alarm_at;
+    logic [7:0]  status;
+
+    obs_link_steady({"before the ", cause}, steady);
+    if (!steady) return;
+
+    start = $time;
+    spi.write_reg(REG_RESET, 32'd1 << bit_number, status);
+    if (status != STATUS_OK) fail($sformatf("%s ended with %02x", cause, status));
+    wait_obs_relink(cause, start, domain != "orx");
+
+    alarm_at = first_fall(alarm_n_falls, start, $time);
+    if (alarm_at >= 0) fail($sformatf("alarm_n fell %0d ns after the %s", (alarm_at - start) / 1000, cause));
+    check_alarm(32'h0, {"after the ", cause});
   endtask
 
   function automatic bit has_args(case_event_t item, int count);
