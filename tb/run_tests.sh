@@ -34,7 +34,7 @@ all_tests=(smoke latency_resets link_loss_mute spi_weights_commit commit_phase_s
            core_start_skew core_clock_loss loop_offset_change
            statistics stats_selfcheck release_offset_modulo release_offset_jump clock_stop_in_read
            calibrate_in_reset loop_fold_saturation
-           layer_skew_limit obs_skew_limit skew_selfcheck range_selfcheck
+           layer_skew_limit obs_skew_limit obs_clock_loss skew_selfcheck range_selfcheck
            loop_delay_step loop_delay_off loop_delay_limit loop_delay_switch loop_delay_clamp
            loop_delay_calibration loop_delay_freeze loop_delay_transfer_resets loop_updates_rotate
            loop_fold_batch loop_delay_alarm loop_calibration_alarm loop_calibration_alarm_delay)
