@@ -1102,12 +1102,16 @@ module card_tb;
   localparam longint OBS_LOSS_ALARM_PS = 1_000_000;
 
   longint irq_n_falls [$];
+  longint obs_led_falls [$];
+  longint obs_led_rises [$];
   int     obs_losses;
 
   always @(negedge irq_n) irq_n_falls.push_back($time);
+  always @(negedge status_led[1]) obs_led_falls.push_back($time);
+  always @(posedge status_led[1]) obs_led_rises.push_back($time);
 
-  function automatic longint first_fall(longint falls [$], longint from, longint last);
-    foreach (falls[i]) if (falls[i] >= from && falls[i] <= last) return falls[i];
+  function automatic longint first_edge(longint edges [$], longint from, longint last);
+    foreach (edges[i]) if (edges[i] >= from && edges[i] <= last) return edges[i];
     return -1;
   endfunction
 
@@ -1123,17 +1127,17 @@ module card_tb;
 
   // The link is taken as back once status_led[1] lights after a fall and
   // LINK_STATUS agrees.
-  task automatic wait_obs_relink(string cause, longint from, bit down_known);
-    longint      limit     = from + SKEW_RELINK_SYMBOLS * SYMBOL_PS;
-    bit          down_seen = down_known;
+  task automatic wait_obs_relink(string cause, longint from);
+    longint      limit = from + SKEW_RELINK_SYMBOLS * SYMBOL_PS;
+    longint      down_at;
     logic [31:0] value;
     logic [7:0]  status;
 
-    while ($time < limit && !(down_seen && status_led[1] === 1'b1)) begin
+    do begin
       #(100_000);
-      if (status_led[1] !== 1'b1) down_seen = 1'b1;
-    end
-    if (!down_seen) begin
+      down_at = first_edge(obs_led_falls, from, $time);
+    end while ($time < limit && !(down_at >= 0 && status_led[1] === 1'b1));
+    if (down_at < 0) begin
       fail($sformatf("observation link never went down after the %s", cause));
       return;
     end
@@ -1146,8 +1150,8 @@ module card_tb;
     if (status != STATUS_OK || !value[1] || !value[3])
       fail($sformatf("LINK_STATUS %08x status %02x with status_led[1] lit after the %s", value, status, cause));
     else
-      $display("[%0t] observation link up again %0d ns after the %s, LINK_STATUS %08x", $time,
-               ($time - from) / 1000, cause, value);
+      $display("[%0t] status_led[1] dark %0d ns and lit %0d ns after the %s, LINK_STATUS %08x", $time,
+               (down_at - from) / 1000, (obs_led_rises[$] - from) / 1000, cause, value);
   endtask
 
   // obs_clk and the data stop for the given number of observation words.
@@ -1180,11 +1184,11 @@ module card_tb;
     if (status != STATUS_OK || value[1] || value[3])
       fail($sformatf("LINK_STATUS %08x status %02x issued %0d ns into the %s of %0.0f ns", value, status,
                      (issue - stop) / 1000, cause, length / 1000.0));
-    wait_obs_relink(cause, stop, 1'b1);
+    wait_obs_relink(cause, stop);
 
     // bit 4 alone, at alarm_n and at irq_n when unmasked
-    alarm_at = first_fall(alarm_n_falls, stop, $time);
-    irq_at   = first_fall(irq_n_falls, stop, $time);
+    alarm_at = first_edge(alarm_n_falls, stop, $time);
+    irq_at   = first_edge(irq_n_falls, stop, $time);
     $display("[%0t] %s: alarm_n fell after %0d ns, irq_n after %0d ns", $time, cause,
              alarm_at < 0 ? -1 : (alarm_at - stop) / 1000, irq_at < 0 ? -1 : (irq_at - stop) / 1000);
     if (alarm_at < 0 || alarm_at - stop > OBS_LOSS_ALARM_PS)
@@ -1217,9 +1221,9 @@ module card_tb;
     start = $time;
     spi.write_reg(REG_RESET, 32'd1 << bit_number, status);
     if (status != STATUS_OK) fail($sformatf("%s ended with %02x", cause, status));
-    wait_obs_relink(cause, start, domain != "orx");
+    wait_obs_relink(cause, start);
 
-    alarm_at = first_fall(alarm_n_falls, start, $time);
+    alarm_at = first_edge(alarm_n_falls, start, $time);
     if (alarm_at >= 0) fail($sformatf("alarm_n fell %0d ns after the %s", (alarm_at - start) / 1000, cause));
     check_alarm(32'h0, {"after the ", cause});
   endtask
