@@ -1271,6 +1271,13 @@ obs_skew_limit          observation lane 3 at 12     relink at 12 UI; at 16 UI  
                         UI, then 16 UI for 12        link down, realigns, ALARM                            adf4340
                         symbols, then 12 UI          bit 4, antenna payload bit
                                                      for bit throughout
+obs_clock_loss          obs_clk and data stopped     ALARM bit 4 alone within 1    3.5, 6.2,  \-           pass on
+                        for 3.0 to 3.9 µs four       µs of each stop, alarm_n,     9.2, 10.2               bfeaa5a,
+                        times with the link up,      irq_n against the mask,                               failed on
+                        ALARM_MASK 0, 8'h10 and      LINK_STATUS[1] and [3] 0                              6038cb6
+                        8'hEF, an orx reset between  while stopped and 1 after                             (section
+                        the stops                    the relink, ALARM clear                               6.17)
+                                                     after the orx reset
 skew_selfcheck          skew_over at 12 UI, inside   the skew checks report the    \-         \-           pass on
                         the deskew range             link up                                               adf4340
 loop_step_full          full-size frames, 80 µs      as loop_step, convergence     7          R1           pass,
@@ -2562,6 +2569,123 @@ The placement check was run once on a bad input, a scratch case in which a
 sync_shift of 7 cycles reloads the timer while placed writes are sent. It
 failed with ``SCK rising edge 48 of a placed write at timer phase 138,
 expected 145``.
+
+6.17 Observation clock stop and ALARM bit 4
+-------------------------------------------
+
+On 6038cb6 a stop of obs_clk never set ALARM bit 4, although the FPGA
+Interface Specification, section 5.2, sets it whenever the observation link
+is lost after it was up. The only source of the event was a register of the
+orx domain, which has no clock edges while obs_clk is stopped, and ctrl holds
+orx in reset from the cycle in which it declares the clock stopped
+(specification 9.2). On bfeaa5a ctrl sets the bit itself in that cycle when
+LINK_STATUS[1] showed the link up and orx had settled.
+
+obs_clock_loss runs 140 short frames on set 0 and uses two events of the
+testbench. ``obs_clock_loss <words>`` requires LINK_STATUS[1] and [3] set and
+ALARM clear, stops obs_clk and the observation data for the given number of
+observation words (11.1 ns each) and starts a LINK_STATUS read at once. The
+read is issued 2,480 ns into the stop and must show bits 1 and 3 clear.
+status_led[1] must then go dark and light again within 12 symbols of the
+stop, with LINK_STATUS showing both bits set. alarm_n must have fallen within
+1 µs of the stop, and irq_n as well if ALARM_MASK bit 4 is set, while irq_n
+must not fall with that bit clear. ALARM must then read exactly 8'h10, with alarm_n and irq_n at the
+levels that the mask gives, and read zero after 1 is written to bit 4.
+``obs_reset_quiet <domain>`` writes the domain's RESET bit with the link up.
+status_led[1] must go dark and light again within 12 symbols, and alarm_n
+must stay high and ALARM read zero. The limit of 1 µs covers the 16 ctrl
+cycles (320 ns) after which ctrl declares the clock stopped, the clock
+detector's synchronizer and the flop that drives the pin.
+
+The events of the case are listed below.
+
+=====  ===========================================  ================================
+Frame  Event                                        Expected
+=====  ===========================================  ================================
+8      stop of 270 words (3,000 ns), ALARM_MASK 0   bit 4, alarm_n low, irq_n high
+34     ALARM_MASK written 8'h10                     \-
+38     stop of 300 words (3,333 ns)                 bit 4, alarm_n and irq_n low
+62     stop of 324 words (3,600 ns)                 bit 4, alarm_n and irq_n low
+88     orx RESET write                              link down and up, ALARM clear,
+                                                    irq_n high
+106    ALARM_MASK written 8'hEF                     \-
+110    stop of 350 words (3,889 ns)                 bit 4, alarm_n low, irq_n high
+=====  ===========================================  ================================
+
+With the RTL of 6038cb6 restored in the working tree, ``tb/run_tests.sh
+<build> obs_clock_loss`` took 3 min 49 s with the build and failed 16
+checks, the bit 4, alarm_n and irq_n checks of every stop. The LINK_STATUS
+reads, the relinks and the orx reset passed. Some lines of the log are given
+below.
+
+::
+
+   [154541330] check failed: alarm_n not low within 1000 ns of the observation clock stop 1
+   [165061330] check failed: ALARM read 00000000 after the observation clock stop 1, expected 00000010
+   [274541526] check failed: irq_n not low within 1000 ns of the observation clock stop 2 with ALARM_MASK 10
+   FAIL obs_clock_loss: alarm_n not low within 1000 ns of the observation clock stop 1 (and 15 more)
+
+On bfeaa5a the test passed and simulated 648 µs in 9 to 12 s of wall time,
+3 to 4 min with the build. LINK_STATUS read 32'h000F_FF15 in every stop and
+32'h0F0F_FF1F after every relink. The times from each stop are given in the
+following table. The bit 4 column comes from one run by hand with a probe on
+the ALARM register of reg_bus, which is not part of the testbench. ctrl
+declared the clock stopped 20 ns before bit 4 was set, and the pins followed
+one ctrl cycle after the bit. The last two columns give the fall and the rise
+of status_led[1].
+
+====  ========  ======  =======  =======  =======  =========  =========
+Stop  Length    Mask    Bit 4    alarm_n  irq_n    Link down  Link up
+====  ========  ======  =======  =======  =======  =========  =========
+1     3,000 ns  8'h00   399 ns   418 ns   high     438 ns     8,858 ns
+2     3,333 ns  8'h10   379 ns   398 ns   398 ns   418 ns     8,858 ns
+3     3,600 ns  8'h10   379 ns   398 ns   398 ns   418 ns     8,858 ns
+4     3,889 ns  8'hEF   359 ns   378 ns   high     398 ns     8,858 ns
+====  ========  ======  =======  =======  =======  =========  =========
+
+In the orx reset status_led[1] went dark 7,759 ns after the start of the
+RESET write, that is when data[0] was taken, and lit again 5.1 µs later.
+ALARM then read zero with alarm_n and irq_n high.
+
+The tests that stop the observation clock, reset orx or judge ALARM were run
+again on bfeaa5a in one call of tb/run_tests.sh with obs_clock_loss, which
+took 5 min 4 s with the build. Their results are given below, and none of
+them needed a change. The loop tests compare only ALARM bit 8 with the model, so the bit 4
+that the 1,000-word stop of loop_freeze now sets is not judged there.
+obs_skew_limit still requires bit 4 after its skew loss, which orx flags
+itself because its clock keeps running.
+
+=================  ======  ===============
+Test               Result  Wall time
+=================  ======  ===============
+loop_freeze        pass    115 s
+loop_delay_freeze  pass    126 s
+domain_resets      pass    10 s
+clock_stop_access  pass    5 s
+link_loss_mute     pass    6 s
+obs_skew_limit     pass    7 s
+=================  ======  ===============
+
+Each new check was run once on a bad input, a scratch case or the old RTL,
+as listed below.
+
+=============================  ====================================================
+Bad input                      Failure
+=============================  ====================================================
+RTL of 6038cb6                 alarm_n, irq_n with bit 4 unmasked, ALARM value
+stop of 150 words (1,667 ns)   ``LINK_STATUS 000fff1d status a0 issued 2480 ns
+                               into the observation clock stop 1 of 1667 ns``,
+                               because the clock was back before the read
+obs_reset_quiet lrx            ``observation link never went down after the lrx
+                               RESET write``, ``alarm_n fell 7798 ns after the
+                               lrx RESET write``, ALARM 8'h01
+stop of 5,000 words (55.6 µs)  ``observation link not up within 12 symbols of the
+                               observation clock stop 1``
+=============================  ====================================================
+
+The check that irq_n stays high with bit 4 masked was not seen to fail,
+because no scratch case could raise irq_n from another bit within an
+observation clock stop.
 
 7 Planted Faults
 ================
