@@ -299,3 +299,72 @@ path of the table read. On the whole device of the same release, dsp runs at
 109.84 to 116.66 MHz against the 94.5 MHz aim, and its worst path on the
 committed seed is a CORDIC iteration. The field select was not changed in
 this release.
+
+
+10 Release 1.4
+==============
+
+The register read of the LMS engine's table RAM was the worst path of the
+engine alone in release 1.3 (section 9), with the field select of
+table_rd_data after the EBR output. The select is now decoded beside the RAM
+read into five flags, with an invalid reference entry folded into its flag,
+so the EBR output passes only an AND-OR of at most three terms. The read
+still takes two cycles and returns the same values. With that change alone
+the engine reached 119.23 MHz, limited by the CORDIC load:
+
+::
+
+   clk-to-q 0.40  arithmetic.cn_i  ...  setup arithmetic.passes.y[14]  8.39 ns
+   2.40 ns logic, 5.98 ns routing
+
+The CORDIC input was selected by three LUTs in front of the load negation,
+and each step selected between a sum and a difference after its carry
+chain. The input is now selected a cycle ahead, from the values that the
+source registers take in the load cycle, so the negation starts from a
+register. A step adds the inverted operand with a carry in, which is the
+same two's complement result with one carry chain per register and no
+select after it. With the input registered alone the engine gave 117.83 MHz,
+limited by the step through the shifter, the carry chain and the select
+after it. With both changes it meets the aim:
+
+::
+
+   clk-to-q 0.40  updated  ...  arithmetic.v_next_i  ...  setup arithmetic.cordic_in_x[14]  8.13 ns
+   2.34 ns logic, 5.80 ns routing
+
+===========  ============  ===========  ======  ==========  ==========
+Commit       TRELLIS_COMB  TRELLIS_FF   DP16KD  MULT18X18D  Fmax (MHz)
+===========  ============  ===========  ======  ==========  ==========
+b46609a      7,612         3,038        2       4           109.41
+482d1cb      7,636         3,040        2       4           119.23
+412a10e      7,516         3,059        2       4           122.96
+===========  ============  ===========  ======  ==========  ==========
+
+The runs were ``make ooc OOC_UNITS=lms_engine`` at seed 1. The run with the
+input registered and the old step was made on the working tree between the
+two commits and is not in the table. The results are bit for bit those of
+release 1.3 in the 53 card tests and the LMS unit test of 1,626 runs, which
+read every table field through the register port.
+
+``make ooc`` of all four units on 412a10e gave the following figures.
+
+==========  ============  ===========  ======  ==========  ================  ======
+Unit        TRELLIS_COMB  TRELLIS_FF   DP16KD  MULT18X18D  Fmax (MHz)        Target
+==========  ============  ===========  ======  ==========  ================  ======
+obs_fft     4,266         2,062        6       16          185.39            120
+lms_engine  7,516         3,059        2       4           122.96            120
+correlator  1,000         902          2       8           181.49            120
+adapt_path  13,804        7,162        15      28          dsp 119.55,       120
+                                                           core 250.94,
+                                                           orx 332.45
+==========  ============  ===========  ======  ==========  ================  ======
+
+adapt_path misses its dsp target by 0.45 MHz. Its worst path is the
+engine's start decision, from engine_antenna through the compare with the
+calibration head, start_run and busy into the correlator's start, with
+1.66 ns of logic and 6.71 ns of routing (8.36 ns). The same unit on the RTL
+of release 1.3 (2ebeb79) gave dsp 112.71 MHz, on the same decision into the
+run registers' enables (8.87 ns, 1.84 ns logic), so the miss predates this
+release and was not measured in release 1.2 or 1.3. It is listed in the
+known issues. The whole card meets the dsp clock on every seed (Place and
+Route of the Card, Record).
