@@ -741,11 +741,42 @@ module card_tb;
     do @(negedge dut.core_clk); while (int'(dut.timer_phase) != first);
   endtask
 
+  // release_offset_start must reach every cycle within START_WINDOW of a
+  // framer start by a decrease and by an increase. The sets stay empty on a
+  // netlist, so the test fails there.
+  localparam int START_WINDOW = 5;
+
+  bit offset_decrease_cycles [int];
+  bit offset_increase_cycles [int];
+
   // new offset in core, +verbose
 `ifndef NETLIST
   always @(dut.release_offset)
     if ($test$plusargs("verbose") && $time > 0)
       $display("[%0t] release_offset %0d in core at timer phase %0d", $time, dut.release_offset, dut.timer_phase);
+
+  // Framer's offset arrivals against its start
+  // Sampled at the rising edge, so each entry is the cycle that ends there.
+  // The start at the old offset is due when the phase reaches load_phase.
+  logic [11:0] framer_offset_last = RELEASE_OFFSET_DEFAULT;
+
+  always @(posedge dut.core_clk) begin
+    int cycle;
+    cycle = (int'(dut.timer_phase) - int'(dut.antenna_link.load_phase) + 3 * SYMBOL_CYCLES / 2)
+            % SYMBOL_CYCLES - SYMBOL_CYCLES / 2;
+    if ($time > 0 && dut.antenna_link.release_offset != framer_offset_last) begin
+      if (dut.antenna_link.release_offset > framer_offset_last) offset_increase_cycles[cycle] = 1'b1;
+      else                                                      offset_decrease_cycles[cycle] = 1'b1;
+      if ($test$plusargs("verbose"))
+        $display("[%0t] framer sees release_offset %0d at timer phase %0d, cycle %0d from its start, start %b, taken %b",
+                 $time, dut.antenna_link.release_offset, dut.timer_phase, cycle, dut.antenna_link.start,
+                 dut.antenna_link.offset_taken);
+    end else if ($test$plusargs("verbose") && $time > 0 && dut.antenna_link.offset_taken) begin
+      $display("[%0t] framer takes release_offset %0d at timer phase %0d, start %b", $time,
+               dut.antenna_link.release_offset, dut.timer_phase, dut.antenna_link.start);
+    end
+    framer_offset_last = dut.antenna_link.release_offset;
+  end
 `endif
 
   function automatic void check_placement(int rise, int phase);
@@ -4635,6 +4666,13 @@ module card_tb;
           fail($sformatf("layer frame %0d never reached the air bit for bit", f));
           break;
         end
+    if (test_name == "release_offset_start")
+      for (int cycle = -START_WINDOW; cycle <= START_WINDOW; cycle++) begin
+        if (!offset_decrease_cycles.exists(cycle))
+          fail($sformatf("no RELEASE_OFFSET decrease reached the framer %0d cycles from its start", cycle));
+        if (!offset_increase_cycles.exists(cycle))
+          fail($sformatf("no RELEASE_OFFSET increase reached the framer %0d cycles from its start", cycle));
+      end
     if (test_name == "first_cycle_spi" && first_cycle_hits != 1)
       fail("no core read in the first ctrl cycle after core_rst fell");
     if (test_name == "domain_resets" && first_cycle_hits < 5)
