@@ -37,12 +37,13 @@ all_tests=(smoke latency_resets link_loss_mute spi_weights_commit commit_phase_s
            layer_skew_limit obs_skew_limit skew_selfcheck range_selfcheck
            loop_delay_step loop_delay_off loop_delay_limit loop_delay_switch loop_delay_clamp
            loop_delay_calibration loop_delay_freeze loop_delay_transfer_resets loop_updates_rotate
-           loop_fold_batch loop_delay_alarm loop_calibration_alarm loop_calibration_alarm_delay)
+           loop_fold_batch loop_delay_alarm loop_calibration_alarm loop_calibration_alarm_delay
+           release_offset_start)
 size_suffix=
 frame_define=-DSHORT_FRAMES
 model_dir=$build/obj
 if (( full )); then
-  all_tests=(smoke tb_selfcheck release_offset_jump)
+  all_tests=(smoke tb_selfcheck release_offset_jump release_offset_start)
   size_suffix=_full
   frame_define=
   model_dir=$build/obj_full
