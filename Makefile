@@ -158,7 +158,7 @@ tb:
 	tb/run_tests.sh $(BUILD)/tb $(TESTS)
 
 tb-full:
-	tb/run_tests.sh --full $(BUILD)/tb-full smoke tb_selfcheck release_offset_jump
+	tb/run_tests.sh --full $(BUILD)/tb-full smoke tb_selfcheck release_offset_jump release_offset_start
 
 tb-loop-full:
 	TEST_TIMEOUT=7200 tb/run_tests.sh --full $(BUILD)/tb-full loop_step_full loop_delay_step_full
