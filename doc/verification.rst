@@ -269,9 +269,9 @@ pending to clear, except in commit_phase_sweep.
 
 ``tb/run_tests.sh --full BUILD_DIR [TEST ...]`` builds the model without
 SHORT_FRAMES into BUILD_DIR/obj_full and runs each test on its full-size case,
-tests/cases/<test>_full.json. Without a test name it runs smoke, tb_selfcheck
-and release_offset_jump, the tests with a full-size case (smoke_full and
-release_offset_jump_full).
+tests/cases/<test>_full.json. Without a test name it runs smoke, tb_selfcheck,
+release_offset_jump and release_offset_start, the tests with a full-size case
+(smoke_full, release_offset_jump_full and release_offset_start_full).
 loop_step_full and loop_delay_step_full are full-size cases of their own and
 run only when named (section 6.4).
 The testbench fails a case whose short_frames line does not match the model.
@@ -1254,6 +1254,12 @@ release_offset_jump     RELEASE_OFFSET lowered and   every subcarrier its own   
                         placed to reach core just    lost at most, one marker                              (section
                         before or in the first       gap, no failed RTL                                    6.15)
                         subcarriers of a release     assertion
+release_offset_start    RELEASE_OFFSET lowered and   every subcarrier its own      4.2        \-           pass, failed
+                        raised by 1 to 10, 26        payload or zero on all                                on the RTL of
+                        writes placed to reach the   eight antennas, one frame                             2ebeb79
+                        framer in each cycle from 5  lost at most, no failed RTL                           (section
+                        before to 5 after its        assertion, every cycle of                             6.16)
+                        start, each both ways        the window reached
 clock_stop_in_read      layer clock stopped in the   8'hA1 and zero data, one      9.2        \-           pass
                         handshake of an lrx read     withdrawal, A0 after relink
 calibrate_in_reset      calibrate written by force   8'hA1, CONTROL[1] reads 0     9.2        \-           pass
@@ -1550,9 +1556,10 @@ and the closed-loop model's own tests.
 --------------------
 
 ``make tb-full`` runs ``tb/run_tests.sh --full build/tb-full smoke
-tb_selfcheck release_offset_jump`` with 4,000-cycle symbols, 3,200 payload
-words and 2,880-word observation frames. It is not part of ``make test``.
-release_offset_jump is given in section 6.15. Before that test was added,
+tb_selfcheck release_offset_jump release_offset_start`` with 4,000-cycle
+symbols, 3,200 payload words and 2,880-word observation frames. It is not
+part of ``make test``. release_offset_jump is given in section 6.15 and
+release_offset_start in section 6.16. Before release_offset_jump was added,
 the target was run on an export
 of commit 89f5163 (RTL and model unchanged since 06f16b4) with the testbench
 described here, and exited with status 0. The smoke_full case sends 8 layer
@@ -2563,6 +2570,145 @@ sync_shift of 7 cycles reloads the timer while placed writes are sent. It
 failed with ``SCK rising edge 48 of a placed write at timer phase 138,
 expected 145``.
 
+6.16 Release offset reaching the framer at its start
+----------------------------------------------------
+
+The framer takes a new RELEASE_OFFSET in any cycle in which it is not busy.
+That includes the cycle in which its start fires at the old offset, timer
+phase offset + 34 (LOAD_LEAD). A value taken there lets the frame start at
+the old offset, and the release then moves its read position inside that
+frame, up to 16 cycles later and at a subcarrier boundary. The framer's
+payload assertion on 2ebeb79 exempted only the next frame in that case, so
+it failed on legal input. 6038cb6 leaves out the frame that starts in the
+cycle of the take.
+
+release_offset_start writes RELEASE_OFFSET 26 times while frames flow, six
+layer frames apart, each write an ``spi_write_at`` event with SCK rising edge
+48 placed. The new value reaches the framer (antenna_link.release_offset) in
+every cycle from 5 before to 5 after the start due at the old offset. Each
+of these cycles is reached by at least one decrease and one increase, the
+start cycle by three of each, and every change from 1 to 10 occurs in both
+directions. The offset stays within 151 to 168.
+
+The value crosses from ctrl, which runs at 50 MHz from the core reference, so
+it reaches core only on a ctrl clock edge. In these runs the framer saw a new
+value only at timer phases of 1 and 3 modulo 5. The delay from edge 48 to the
+framer depends on the phase of that edge, as the following table shows for a
+trial placement of the same case with edge 48 at phases 163 to 184.
+
+====================  ===============  ====================
+Edge 48 modulo 5      Delay (cycles)   Framer phase mod 5
+====================  ===============  ====================
+0                     18               3
+1                     17               3
+2                     16               3
+3                     18               1
+4                     17               1
+====================  ===============  ====================
+
+A cycle c from the start can therefore be reached only from an old offset
+for which offset + 34 + c is 1 or 3 modulo 5, and the writes are chained to
+meet that. Each places edge 48 at phase offset + 34 + c - 17, which gave a
+delay of 17 cycles in every write. Note that a start at an old offset of 160
+(phase 194) cannot be reached in its own cycle this way.
+
+The testbench records, for every new value, the first cycle in which the
+framer holds it, counted from the start due at the framer's load_phase. With
++verbose it prints each one, for example ``framer sees release_offset 154 at
+timer phase 186, cycle 0 from its start, start 1, taken 1``, and a value
+that waits for the end of a frame gets a second line when it is taken.
+release_offset_start fails unless every cycle from -5 to +5 was reached by a
+decrease and by an increase, so a shift of the clock phases cannot leave the
+start cycle out unnoticed. The record reads RTL signals, so the test fails
+on a netlist.
+
+The writes are listed below with the result in short frames. Phase and Cycle
+give the first cycle in which the framer held the new value, and Taken the
+cycle in which it took the value, both counted from the start at the old
+offset. A value that arrives after the start waits for the end of that
+frame. The frame of the write is given for 6038cb6, and the last column
+gives the word that reached the framer at the first failed assertion on
+2ebeb79, where payload word 44 was expected.
+
+=====  ==========  =======  =====  =====  =====  =======================  ===================
+Write  Change      Edge 48  Phase  Cycle  Taken  Frame of the write       Payload assertion
+=====  ==========  =======  =====  =====  =====  =======================  ===================
+1      160 to 151  179      196    +2     +323   zero from subcarrier 12  none
+2      151 to 152  169      186    +1     +323   zero from subcarrier 11  none
+3      152 to 154  169      186    0      0      zero from subcarrier 11  index 42, not valid
+4      154 to 163  174      191    +3     +323   zero from subcarrier 12  none
+5      163 to 166  176      193    -4     -4     zero payload             none
+6      166 to 163  186      203    +3     +323   zero from subcarrier 12  none
+7      163 to 165  184      201    +4     +323   zero from subcarrier 12  none
+8      165 to 159  179      196    -3     -3     not sent                 none
+9      159 to 154  181      198    +5     +323   zero from subcarrier 12  none
+10     154 to 152  166      183    -5     -5     zero payload             none
+11     152 to 159  174      191    +5     +323   zero from subcarrier 12  none
+12     159 to 160  176      193    0      0      zero from subcarrier 11  index 43, not valid
+13     160 to 164  174      191    -3     -3     zero payload             none
+14     164 to 154  179      196    -2     -2     not sent                 none
+15     154 to 164  166      183    -5     -5     zero payload             none
+16     164 to 163  181      198    0      0      zero from subcarrier 11  index 45, not valid
+17     163 to 154  179      196    -1     -1     not sent                 none
+18     154 to 162  169      186    -2     -2     zero payload             none
+19     162 to 168  181      198    +2     +323   zero from subcarrier 12  none
+20     168 to 166  181      198    -4     -4     zero payload             none
+21     166 to 162  184      201    +1     +323   zero from subcarrier 11  none
+22     162 to 163  179      196    0      0      zero from subcarrier 11  index 43, not valid
+23     163 to 168  179      196    -1     -1     zero payload             none
+24     168 to 167  189      206    +4     +323   zero from subcarrier 12  none
+25     167 to 159  184      201    0      0      zero from subcarrier 11  index 52
+26     159 to 152  176      193    0      0      zero from subcarrier 11  index 51, not valid
+=====  ==========  =======  =====  =====  =====  =======================  ===================
+
+With rtl/antenna_tx.sv of 2ebeb79 and the testbench and case of a8510b2,
+``tb/run_tests.sh BUILD release_offset_start`` stopped in write 3, the first
+one taken in the start cycle, at 169.892 µs:
+
+::
+
+   FAIL release_offset_start: simulation stopped, %Error: antenna_tx.sv:489:
+   Assertion failed in card_tb.dut.antenna_link: antenna_tx: payload word 44
+   expected, ant_valid 0 ant_index 42
+
+Run again by hand with +verilator+error+limit+100000, the same model
+reported 276 failed assertions in each of the six writes taken in the start
+cycle (3, 12, 16, 22, 25 and 26) and none in the other 20. The testbench's
+own checks passed in that run, so every subcarrier of the frames around the
+writes was whole or zero on all eight antennas, as specification 4.2 allows.
+
+With the mended framer of 6038cb6 the test passed and no RTL assertion
+failed. Each write cost exactly one layer frame. Its frame left with zero
+payload, or with its first 11 or 12 subcarriers and the rest as zero, or it
+was not sent at all. The last case is a decrease taken before the start by
+at least as many cycles as the start moves back, where the new start phase
+has already passed.
+
+release_offset_start_full makes the same 26 writes five frames apart with
+full-size frames. The framer saw every value in the same phase and cycle as
+in short frames, and a value that arrived after the start was taken 3,203
+cycles after it. On 2ebeb79 the test stopped in write 3 at 673.860 µs with
+``antenna_tx: payload word 40 expected, ant_valid 0 ant_index 38``, and run
+past the assertions it reported 3,160 failed assertions in each of the same
+six writes and none elsewhere, with the testbench's checks passed. On
+6038cb6 it passed, and each write again cost one layer frame.
+
+The runs are listed below. The five tests of the short-frame run on 6038cb6
+are release_offset_start, release_offset_jump, release_offset_write,
+release_offset_modulo and smoke, and the full-size run on 6038cb6 is
+``tb/run_tests.sh --full`` with its four tests. The wall times include the
+Verilator build. Run alone with its model built, the short case takes 11 s
+and the full-size case 66 s.
+
+==========================  =======  =====================  ==========
+Run                         Framer   Result                 Wall time
+==========================  =======  =====================  ==========
+release_offset_start        2ebeb79  stopped at 169.892 µs  3 min 38 s
+five tests                  6038cb6  5 passed               3 min 53 s
+release_offset_start, full  2ebeb79  stopped at 673.860 µs  3 min 23 s
+four tests, full            6038cb6  4 passed               4 min 7 s
+==========================  =======  =====================  ==========
+
 7 Planted Faults
 ================
 
@@ -2721,8 +2867,8 @@ The script exited with status 1.
 
 The following are not covered by any run.
 
-* Full-size frames in CI. smoke, release_offset_jump and the closed-loop
-  step have full-size cases, run by ``make tb-full`` and ``make
+* Full-size frames in CI. smoke, release_offset_jump, release_offset_start
+  and the closed-loop step have full-size cases, run by ``make tb-full`` and ``make
   tb-loop-full`` outside CI. The other tests ran at full size only once,
   from scratch copies of their short-frame cases (section 6.4).
 * The ABSENT_WORDS count, the statistics and the snapshot across a
