@@ -35,7 +35,8 @@ and the specification, before design work on the term, finding D6 from the
 loop study of the term, finding D7 from a card test of a calibration in
 service, and finding D8 from a second loop study of the walk of D6. Findings
 E1 to E4 came from cases worked through the RTL and the flow of the release
-1.2 candidate, 28d9c22.
+1.2 candidate, 28d9c22, findings E5 to E7 from cases run against release 1.3,
+b46609a, and finding E8 from the out-of-context runs of the fix of E7.
 
 The fix in the table is the one that the specification takes, and the column
 Taken in gives its section, or flow where the fix lies in the build flow.
@@ -439,6 +440,24 @@ E3   calibrating and the correction link's         Moderate  Both are registers 
      cycle at the start of a calibration.
 E4   The sync_in budget rested on a placement of   Moderate  make pnr fails a seed with the flop in the    interface   make pnr on every seed; report     pass, record,
      its flop in the I/O cell that no check held.            fabric or a pad route over 0.05 ns.           3.5         check on two bad inputs            b46609a, seeds 1-4
+E5   The framer's payload assertion failed when    Low       A frame that starts in the cycle of an        flow        release_offset_start and its full  pass, a93d1b3
+     the framer took a new offset in the cycle               offset take is left out as well, and the                  size case (fail on the framer of
+     in which its start fired at the old offset,             frame after it is checked again.                          2ebeb79)
+     because only the next frame was left out of
+     the check, and the release moved inside the
+     frame that had just started.
+E6   A stop of the observation clock never set     Moderate  ctrl sets bit 4 in the cycle in which it      6.2, 10.2   obs_clock_loss (fails on 6038cb6)  pass, a93d1b3
+     ALARM bit 4, because orx, frozen and then               declares the clock stopped, when the link
+     held in reset, could not report the loss.               was up and orx had settled.
+E7   The LMS engine alone missed its 120 MHz aim   Low       The field select is decoded beside the RAM    \-          make ooc OOC_UNITS=lms_engine      pass, 412a10e,
+     at 109.41 MHz, on the register read of the              read, the CORDIC input is selected a cycle                (109.41 MHz on b46609a)            122.96 MHz
+     table RAM with five LUTs after the EBR                  ahead and a step has one carry chain per
+     output, after one flop elsewhere moved the              register, with every result and cycle
+     placement.                                              unchanged.
+E8   adapt_path alone misses its 120 MHz dsp aim   Low       Open. The whole card meets dsp on every       \-          make ooc OOC_UNITS=adapt_path      open, 119.55 MHz
+     on the LMS engine's start decision, from                seed.                                                     (112.71 MHz on 2ebeb79)            on 412a10e
+     engine_antenna through start_run and busy
+     into the correlator's start.
 ===  ============================================  ========  ============================================  ==========  =================================  ====================
 
 

@@ -3114,6 +3114,17 @@ The following are not covered by any run.
   checked only at the end of a case whose model set a delay alarm.
   ALARM_MASK bit 8 and irq_n are driven by a delay alarm in loop_delay_alarm
   only (section 6.10).
+* release_offset_start reaches the start cycle only from the offsets 152,
+  159, 162, 164 and 167. The ctrl clock is locked to the core clock, so a
+  new value reaches the framer only at timer phases 1 and 3 modulo 5, and
+  the start of offset 160 at phase 194 is never hit. Its check that every
+  cycle from -5 to +5 was reached reads the framer's internal signals, so the
+  test cannot run on the netlist.
+* obs_clock_loss allows 1 µs from the stop to alarm_n and irq_n, twice the
+  0.5 µs in which the specification (section 6.2) declares the stop, and
+  its check that irq_n stays high with bit 4 masked was never seen to fail.
+  The bit 4 set by the observation link stops of loop_freeze and
+  loop_delay_freeze is not judged, because loop cases judge bit 8 only.
 * Two error paths are not driven (section 10.3): a far access that ends
   before its request in reg_bus, and a payload word out of sequence during
   the sent snapshot in stats_core.

@@ -64,7 +64,7 @@ fault compiles only what its change touches. Other targets:
 | `make seeds` | `make pnr` on seeds 1 to 4 side by side, every seed reported; the committed seed (2) and one other must meet |
 | `make floorplan` | where each unit sits on every seed of `make seeds`, and the sites of the I/O and clock cells (Floorplan, section 3) |
 | `make loop-study` | closed-loop study of the adaptation model, into runs/loop_study |
-| `make tb-full` | the testbench's smoke test and release_offset_jump at full frame size, outside CI |
+| `make tb-full` | the testbench's smoke test, release_offset_jump and release_offset_start at full frame size, outside CI |
 | `make tb-loop-full` | the closed-loop 1 dB, 10° step and a 2 ns delay step at full frame size, outside CI |
 | `make coverage` | every test of `make tb` and `make unit` rebuilt with Verilator line coverage, merged, and the lines of rtl/ counted per file against 90 %, outside CI |
 | `make netlist-smoke` | smoke and tb_selfcheck at full size on the synthesized netlist of `make synth`, outside CI |
@@ -204,14 +204,13 @@ the following limits.
 | Issue | Reason | Status |
 |---|---|---|
 | Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.305 to 0.535 ns on the release seeds); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four release seeds (0.057 to 0.076 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
-| LMS engine out of context at 109.41 MHz against the 120 MHz aim (RTL of b46609a); 28d9c22 gave 123.40 MHz on the same path | its worst path is the register read of the table RAM, from the EBR output through five LUTs of the field select, 0.54 ns longer in routing than on 28d9c22; synthesis maps that select for area because it does not see the EBR's output delay, and the field select was not changed in this release | all four seeds of b46609a meet dsp (109.84 MHz or more, aim 94.5), where one CORDIC iteration is the worst path on the committed seed (Out-of-Context Unit Timing, Record, section 9) |
+| adapt_path out of context at dsp 119.55 MHz against the 120 MHz aim (412a10e); 112.71 MHz on the RTL of release 1.3 (2ebeb79), a miss not measured in releases 1.2 and 1.3 | its worst path is the LMS engine's start decision, from engine_antenna through the compare with the calibration head, start_run and busy into the correlator's start, with 1.66 ns of logic and 6.71 ns of routing; the engine alone meets its aim at 122.96 MHz | the whole card meets dsp on every seed (aim 94.5 MHz); not mended (Out-of-Context Unit Timing, Record, section 10) |
 | Resource figures differ from the requirements' estimates (b46609a, `make unit-util`): 28,855 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,303 against 6,500, the register bus and statistics 5,133 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
 | No region or locked cell holds the core logic; 9 of the 20 placement groups (Antenna weighting unit 2, Antenna weighting unit 3, Antenna weighting unit 4, Antenna weighting unit 5, Antenna weighting unit 6, Antenna weighting unit 7, Weighting broadcast, gather and host weights, Weight fold and bank swap, Subband correlator and complex LMS) change their majority third between seeds 1, 2, 3 and 4 of 4324c06 | regions per weighting unit stalled both placers, and no run has shown a region to help | every seed meets; Floorplan, section 3 |
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
 | Synthesis maps logic off the deepest paths of the whole card for area, so a path of a fast clock can grow to eight or nine LUTs | abc9 is given one delay target, that of the card's critical path, and the clock domains are not known to it; the receive framer had eight LUTs from word_idle and put lrx at 127.99 MHz on one seed | the framer and the antenna framer's CRC marker are held in kept nets of four inputs (Card Testbench and Test Plan, section 6.11); every seed of b46609a meets every aim; other paths are found only by place and route |
 | nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 209, 1,541, 184 and 160 s of routing on seeds 1 to 4 of b46609a, most of seed 2's on its last 100 arcs; seed 4 of 28d9c22 not ended after 5 h 19 min; 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06 | the cause of the tails was not traced; nextpnr's router2 routes every seed of 28d9c22 in 130 to 291 s but misses core on all four, at 126.95 MHz at best with timing-driven ripup against the 131.25 MHz aim (Place and Route of the Card, Record, section 22.5); every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (b46609a, 28d9c22, 1df7cd8 and aceb2a1, seed 2) | `make pnr` stops a seed still in nextpnr after PNR_LIMIT (7,200 s) and reports it as not met, so `make release` ends within about two and a half hours and reports every seed (Place and Route of the Card, Record, sections 22.5 and 23) |
-| A stop of the observation clock does not set ALARM bit 4 (observation loss), so it shows only in the link and clock status | ctrl holds orx in reset once it declares the clock stopped, and events of a domain in reset are ignored (specification 10.2); the layer link differs because core watches the lrx clock itself. Found by reading the RTL; no test places an observation clock stop with ALARM read | listed |
 | ABSENT_WORDS, the statistics and the snapshots are not judged across a RELEASE_OFFSET write | release_offset_write, release_offset_modulo and release_offset_jump judge the antenna frames, the marker gaps, the latency, the lead and the read-back | listed in the Card Testbench and Test Plan, section 9 |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
@@ -220,6 +219,8 @@ the following limits.
 | After a calibration of a chain whose slope is at the limit, the next delay alarm is decided by noise, and a calibration before the loop has settled re-bases delta | DELAY_LIMIT equals the slope of corrections spanning 20°, and K takes the slope in force | listed in the Card Testbench and Test Plan, section 9 |
 | The short-frame delay tests run at DELAY_MU 2 and 3, and only the full-size run at the service value 5; loop_delay_limit settles within a limit of 1.7°, drawn from five noise seeds (worst 1.309°), above the loop study's 1° | short runs need a fast delta; one short capture moves the needed correction by up to 0.8° | the limit still fails F12; listed in the Card Testbench and Test Plan, section 9 |
 | The interrupt check judges ALARM bit 8 only, in loop_delay_alarm and the other delay tests | the model follows only bit 8 of ALARM | listed in the Card Testbench and Test Plan, section 9 |
+| release_offset_start reaches the framer's start cycle only from the offsets 152, 159, 162, 164 and 167, never at the start of offset 160 | the ctrl clock is locked to the core clock, so a new value reaches the framer only at timer phases 1 and 3 modulo 5; the test's check that every cycle from -5 to +5 was reached reads internal signals and cannot run on the netlist | listed in the Card Testbench and Test Plan, section 9 |
+| obs_clock_loss allows 1 µs from an observation clock stop to alarm_n and irq_n, twice the 0.5 µs in which the specification declares the stop, and its check that irq_n stays high with bit 4 masked was never seen to fail; the bit 4 of the stops in loop_freeze and loop_delay_freeze is not judged | alarm_n fell 378 to 418 ns after each stop; no case raises irq_n from another bit during a stop, and loop cases judge ALARM bit 8 only | listed in the Card Testbench and Test Plan, section 9 |
 | The assertions of the fold's two-cycle copy lookup fail only with the fold request forced (loop_fold_batch, X1) | see the fold start row above | listed |
 | 0.6 ns left for PLL duty-cycle and phase error, jitter and the ECLKSYNCB capture window at the core start | assumed; the data sheet's sysCLOCK PLL Timing table and the sysCLOCK PLL/DCS/DCC technical note were searched for and could not be read | to confirm before release; an excess costs retries and ALARM bit 7, never a wrong core phase (Clock and Reset Plan, section 5.4) |
 | No correction is updated during a calibration, about 16 ms with full frames, so a chain drift in that time is followed only after it | a capture of the antenna being calibrated is taken for K, and the others leave the engine idle (specification 7.3.3) | as specified |
