@@ -1881,16 +1881,18 @@ not read, or the netlist, whose TRELLIS_FF model starts at its reset value.
 6.8 Release run
 ---------------
 
-``make release`` ran on the commit b46609a (release 1.3) from a clean
-checkout and passed every stage in 47 min, with the results below. The
-candidate for release 1.2, 28d9c22, passed every stage with 210 model tests,
-50 card tests, 18 planted faults and 98.21 % line coverage, but seed 4 of
-its place and route never ended (Place and Route of the Card, Record,
-section 22). Release 1.1 (9cf5215) passed the same way with 201 model
-tests, 48 card tests, 11 planted faults, 98.19 % line coverage and a latency
-of 1,118.763 ns, before the primitive models followed the vendor's
-(Primitive Models, Record). Release 1.0 (a45b66f) ran twice with 168 model
-tests, 38 card tests and 10 planted faults, all passing.
+``make release`` ran on the commit a93d1b3 (release 1.4) from a clean
+checkout and passed every stage in 41 min, with the results below. Release
+1.3 (b46609a) passed the same way with 228 model tests, 52 card tests, 19
+planted faults and 98.22 % line coverage. The candidate for release 1.2,
+28d9c22, passed every stage with 210 model tests, 50 card tests, 18 planted
+faults and 98.21 % line coverage, but seed 4 of its place and route never
+ended (Place and Route of the Card, Record, section 22). Release 1.1
+(9cf5215) passed the same way with 201 model tests, 48 card tests, 11
+planted faults, 98.19 % line coverage and a latency of 1,118.763 ns, before
+the primitive models followed the vendor's (Primitive Models, Record).
+Release 1.0 (a45b66f) ran twice with 168 model tests, 38 card tests and 10
+planted faults, all passing.
 
 ====================================  ==============================================
 Stage                                 Result
@@ -1898,12 +1900,14 @@ Stage                                 Result
 model tests                           228 passed
 unit testbenches                      8 of 8 pass, with their self-checks; the LMS
                                       engine in 1,626 runs
-card testbench, short frames          52 of 52 pass, no known failure
+card testbench, short frames          55 of 55 pass, no known failure
 planted faults                        19 caught (11 drawn; X1 to X8 directed),
                                       0 missed, F1 equivalent
-line coverage (section 10)            98.22 %, 2,761 of 2,811 lines
-smoke and tb_selfcheck at full size   pass, 7 of 7 antenna frames bit for bit,
-                                      latency 1,130.763 ns without wander
+line coverage (section 10)            98.22 %, 2,762 of 2,812 lines
+``make tb-full``                      smoke, tb_selfcheck, release_offset_jump and
+                                      release_offset_start pass, smoke with 7 of 7
+                                      antenna frames bit for bit, latency
+                                      1,130.763 ns without wander
 loop_step_full                        pass, 700 frames and 232 corrections bit
                                       for bit, no busy discard
 loop_delay_step_full                  pass, 960 frames, 492 corrections and 492
@@ -1918,13 +1922,8 @@ four-state run                        pass, no X at a pin or in 45 register
                                       reads; the +inject_x run fails as required
                                       (3,578 failed X checks)
 place and route, four seeds           every seed met (Place and Route of the Card,
-                                      Record, section 23)
+                                      Record, section 24)
 ====================================  ==============================================
-
-release_offset_jump and its full-size case came after the release commit,
-with no change to the RTL (section 6.15). The release run's ``make tb-full``
-therefore ran smoke and tb_selfcheck only, and release_offset_jump_full was
-run with ``make tb-full`` on 4addcc4.
 
 The latency is 12 ns longer than release 1.1's, because the testbench's
 models of the DDR cells follow the vendor's latency (Primitive Models,
@@ -3213,9 +3212,10 @@ The lines are counted by the following rules.
 ------------
 
 The figures below come from ``make coverage`` in the release run on commit
-b46609a (release 1.3), in which every test passed (52 of the card testbench
-and 8 of the unit testbenches). The total is 2,761 of 2,811 lines, 98.22 %.
-The release 1.2 candidate, 28d9c22, gave 2,751 of 2,801 lines, 98.21 %, and
+a93d1b3 (release 1.4), in which every test passed (55 of the card testbench
+and 8 of the unit testbenches). The total is 2,762 of 2,812 lines, 98.22 %.
+Release 1.3 (b46609a, 52 card tests) gave 2,761 of 2,811 lines, 98.22 %. The
+release 1.2 candidate, 28d9c22, gave 2,751 of 2,801 lines, 98.21 %, and
 the first release run for 1.2, on 4324c06, 2,719 of 2,769 lines, 98.19 %.
 Release 1.1 (9cf5215, 48 card tests) gave 2,707 of 2,757 lines, 98.19 %,
 release 1.0 (a45b66f, 38 card tests) 2,589 of 2,643 lines, 97.96 %. The
@@ -3232,7 +3232,7 @@ antenna_tx.sv             175      160        91.43
 card_top.sv               1        1          100.00
 cdc_sync.sv               9        9          100.00
 clock_reset.sv            118      117        99.15
-cordic.sv                 51       51         100.00
+cordic.sv                 46       46         100.00
 corr_link.sv              100      100        100.00
 correlator.sv             59       59         100.00
 crc32_word.sv             19       4          21.05
@@ -3245,13 +3245,13 @@ host_weight_store.sv      63       62         98.41
 layer_rx.sv               236      230        97.46
 link_align.sv             71       71         100.00
 lms_bit_length.sv         15       15         100.00
-lms_engine.sv             170      170        100.00
-lms_subband.sv            224      224        100.00
+lms_engine.sv             174      174        100.00
+lms_subband.sv            223      223        100.00
 obs_capture.sv            50       50         100.00
 obs_fft.sv                30       30         100.00
 obs_rx.sv                 38       38         100.00
 ref_history.sv            71       71         100.00
-reg_bus.sv                320      316        98.75
+reg_bus.sv                323      319        98.76
 reg_xing.sv               68       68         100.00
 release_buffer.sv         4        4          100.00
 serial_divider.sv         16       16         100.00
@@ -3262,7 +3262,7 @@ symbol_timer.sv           27       27         100.00
 weight_fold.sv            126      126        100.00
 weight_path.sv            101      101        100.00
 weight_unit.sv            62       62         100.00
-total                     2,811    2,761      98.22
+total                     2,812    2,762      98.22
 ========================  =======  =========  =========
 
 The first run, on the RTL of commit d6f1911 with the same steps run by hand,
@@ -3299,8 +3299,9 @@ b0236476a8df6eee, seen b0236476a8e06eee (and 245 more)``.
 10.3 Lines not reached
 ----------------------
 
-The 50 lines not reached on commit 28d9c22 are given in the following
-table, grouped by reason. They are the lines of 4324c06.
+The 50 lines not reached on commit a93d1b3 are given in the following
+table, grouped by reason. They are the lines of 28d9c22 and b46609a, with
+those of reg_bus moved by the lines added before them.
 
 =======================  ======================  =====  ==========================================
 Reason                   Lines                   Count  Detail
@@ -3315,7 +3316,7 @@ elaboration only                                        localparam CRC_MATRIX
 unreachable default of   clock_reset 331         1      tx_state names 5 of its 8 codes, so only
 a state register                                        an upset reaches the default
                          host_weight_store 129   1      state names all 4 of its codes
-error path not driven    reg_bus 536 to 539      4      a far access ended before its request.
+error path not driven    reg_bus 550 to 553      4      a far access ended before its request.
                                                         It needs the target to enter reset or
                                                         its clock stop to be declared during
                                                         the 7-cycle wait after a release, or a

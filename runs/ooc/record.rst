@@ -368,3 +368,22 @@ run registers' enables (8.87 ns, 1.84 ns logic), so the miss predates this
 release and was not measured in release 1.2 or 1.3. It is listed in the
 known issues. The whole card meets the dsp clock on every seed (Place and
 Route of the Card, Record).
+
+``make unit-util`` in the release run on a93d1b3 gave the figures below, in
+Comb cells of the hierarchical synthesis.
+
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+Run                              Commit    LMS    LMS     LMS         Fold   Fold    Fold
+                                           Comb   DP16KD  MULT18X18D  Comb   DP16KD  MULT18X18D
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+release 1.3                      b46609a   9,303  5       12          1,022  1       4
+release 1.4                      a93d1b3   9,211  5       12          1,022  1       4
+limit (1.1 x release 1.0)                  9,336  5       13          1,243  1       4
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+
+The correlator and LMS shrank by 92 Comb cells. In the engine alone the
+field select added 24 and the registered CORDIC input 7, and the CORDIC step
+without its second adder per register took off 127. The register bus and statistics grew
+from 5,133 to 5,143 Comb cells with the ALARM term for a stopped
+observation clock.
+
