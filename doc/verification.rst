@@ -2715,6 +2715,13 @@ release_offset_start, full  2ebeb79  stopped at 673.860 µs  3 min 23 s
 four tests, full            6038cb6  4 passed               4 min 7 s
 ==========================  =======  =====================  ==========
 
+The mended assertion still fails on a payload word out of place in a frame
+that nothing disturbed. On a scratch copy of 94d1bfb whose card_top flips
+bit 0 of ant_index at the framer's input at timer phase 300 after the first
+100 µs, release_offset_start stopped at 102.428 µs and smoke at 150.428 µs,
+both with ``antenna_tx: payload word 103 expected, ant_valid 1 ant_index
+102``.
+
 6.17 Observation clock stop and ALARM bit 4
 -------------------------------------------
 
