@@ -2889,7 +2889,7 @@ F6   correlator, run start         88    invert_condition  loop_step            
 F7   lms_subband, rotation load    587   invert_condition  loop_step             caught
 F8   obs_capture, capture close    82    invert_condition  loop_step             caught
 F9   corr_link, request release    92    invert_condition  loop_transfer_resets  caught
-F10  adapt_path, correlate start   207   invert_condition  loop_step             caught
+F10  adapt_path, correlate start   216   invert_condition  loop_step             caught
 F11  corr_link, dsp reset          130   invert_condition  loop_step             caught
 F12  lms_subband, turned result    665   invert_condition  loop_delay_limit      caught
 ===  ============================  ====  ================  ====================  ==========
@@ -2945,19 +2945,19 @@ ID   Where                         Line  Change            Check                
 ===  ============================  ====  ================  ======================  ==========
 X1   weight_fold, fold start       90    corr_busy taken   loop_fold_batch         caught
                                          out of the gate
-X2   adapt_path, correlator        284   lookup tied low   correlator_lookup       caught
+X2   adapt_path, correlator        292   lookup tied low   correlator_lookup       caught
      lookup
 X3   antenna_tx, CRC marker copy   369   crc_marker tied   crc_marker_copy         caught
                                          low
-X4   lms_engine, calibration hold  426   alarm of the      unit_lms                caught
+X4   lms_engine, calibration hold  481   alarm of the      unit_lms                caught
                                          next subband
-X5   lms_engine, calibration hold  426   delay alarm       unit_lms                caught
+X5   lms_engine, calibration hold  481   delay alarm       unit_lms                caught
                                          taken out
-X6   lms_engine, calibration hold  426   alarm of the      loop_calibration_alarm  caught
+X6   lms_engine, calibration hold  481   alarm of the      loop_calibration_alarm  caught
                                          next subband
 X7   frame_sync, expected marker   181   marker_expected   frame_sync_slots        caught
      slot                                tied low
-X8   lms_engine, alarm copy        552   alarm_copy tied   lms_alarm_copy          caught
+X8   lms_engine, alarm copy        607   alarm_copy tied   lms_alarm_copy          caught
                                          low
 ===  ============================  ====  ================  ======================  ==========
 

@@ -127,12 +127,12 @@ module adapt_path
   logic [2:0]            b_slot;
 
   logic                  engine_busy;
-  logic                  engine_start;
-  logic [2:0]            engine_antenna;
 
   logic                  take;
   logic                  lookup;
-  logic [SLOTS-1:0]      match;
+  logic                  lookup_hit;
+  logic [SLOTS-1:0]      match_next;
+  logic [2:0]            match_slot_next;
   logic [2:0]            match_slot;
   logic                  recheck;
   logic                  recheck_good;
@@ -143,22 +143,34 @@ module adapt_path
   logic [1:0]            discard_count;
 
   assign take    = desc_valid && dsp_ready && desc_clean && !a_busy;
-  assign lookup  = a_busy && a_count == COUNT_BITS'(LOOKUP_CYCLE);
   assign recheck = b_busy && b_count == 10'(RECHECK);
 
   // The tag compares are registered, so the lookup and the recheck judge the
-  // slots as they stood one cycle before their decision cycle.
+  // slots as they stood one cycle before their decision cycle. The lookup
+  // itself is registered from the cycle before it (check below), and so are
+  // its match and slot, so that the correlation start judges registers only.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) match_next[s] = ref_slot_valid[s] && ref_slot_tag[s] == a_symbol;
+    match_slot_next = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) if (match_next[s]) match_slot_next = 3'(s);
+  end
+
+  always_ff @(posedge dsp_clk or posedge dsp_rst) begin
+    if (dsp_rst) begin
+      lookup     <= 1'b0;
+      lookup_hit <= 1'b0;
+    end else begin
+      lookup     <= a_busy && a_count == COUNT_BITS'(LOOKUP_CYCLE - 1);
+      lookup_hit <= a_busy && a_count == COUNT_BITS'(LOOKUP_CYCLE - 1) && match_next != '0;
+    end
+  end
+
   always_ff @(posedge dsp_clk) begin
-    for (int s = 0; s < SLOTS; s++) match[s] <= ref_slot_valid[s] && ref_slot_tag[s] == a_symbol;
+    match_slot   <= match_slot_next;
     recheck_good <= ref_slot_valid[b_slot] && ref_slot_tag[b_slot] == b_symbol;
   end
 
-  always_comb begin
-    match_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) if (match[s]) match_slot = 3'(s);
-  end
-
-  assign correlate          = lookup && !engine_busy && match != '0;
+  assign correlate          = lookup_hit && !engine_busy;
   assign discard_descriptor = desc_valid && dsp_ready && !take;
   assign discard_lookup     = lookup && !correlate;
   assign discard_recheck    = recheck && !recheck_good;
@@ -169,12 +181,9 @@ module adapt_path
       a_count       <= '0;
       b_busy        <= 1'b0;
       b_count       <= '0;
-      engine_start  <= 1'b0;
       discard_count <= '0;
       discards      <= '0;
     end else begin
-      engine_start <= recheck && recheck_good;
-
       if (take) begin
         a_busy  <= 1'b1;
         a_count <= COUNT_BITS'(1);
@@ -209,7 +218,6 @@ module adapt_path
       b_symbol  <= a_symbol;
       b_slot    <= match_slot;
     end
-    if (recheck) engine_antenna <= b_antenna;
   end
 
   // ==========================================================================
@@ -342,8 +350,8 @@ module adapt_path
     .p_threshold,
     .calibrate,
     .calibrating,
-    .start          (engine_start),
-    .antenna        (engine_antenna),
+    .start_next     (recheck && recheck_good),
+    .antenna_next   (b_antenna),
     .busy           (engine_busy),
     .sum_addr,
     .sum_c_i,
@@ -366,6 +374,14 @@ module adapt_path
     .alarm_event    ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+`ifndef SYNTHESIS
+  // The lookup registered from the cycle before comes in the lookup cycle.
+  always_ff @(posedge dsp_clk) begin
+    if (lookup != (a_busy && a_count == COUNT_BITS'(LOOKUP_CYCLE)))
+      $error("adapt_path: registered lookup %0d, stage A count %0d busy %0d", lookup, a_count, a_busy);
+  end
+`endif
 
   // ==========================================================================
   // Correction link

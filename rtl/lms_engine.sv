@@ -18,9 +18,10 @@ module lms_engine
   input  logic               calibrate,
   output logic               calibrating,
 
-  // capture hand-off
-  input  logic               start,
-  input  logic [2:0]         antenna,
+  // capture hand-off: a capture announced in one cycle may start a run in
+  // the next
+  input  logic               start_next,
+  input  logic [2:0]         antenna_next,
   output logic               busy,
   output logic [3:0]         sum_addr,
   input  logic signed [40:0] sum_c_i,
@@ -74,30 +75,34 @@ module lms_engine
   // A capture of the antenna at the head of the calibration queue is taken
   // for calibration. Any other capture while calibrating, and every capture
   // with LMS disabled, leaves the engine idle.
+  //
+  // The decision is registered in the cycle that announces the capture, from
+  // the values that the queue and the run counters take at its end (the
+  // *_next terms below), so that the start cycle judges registers only, and
+  // LMS enable as it stands in the start cycle. The check at the end of the
+  // module compares it with the decision taken in the start cycle itself.
   logic       calibration_active;
   logic       calibrate_pending;
   logic [2:0] calibration_head;
   logic [2:0] capture_count;
   logic       running;
+  logic [2:0] antenna;
+  logic       start_calibration;
+  logic       start_update;
+  logic       busy_fixed;
   logic       start_run;
   run_kind_t  start_kind;
 
+  assign start_run = start_calibration || (start_update && lms_enable);
   always_comb begin
-    start_run  = 1'b0;
-    start_kind = RUN_UPDATE;
-    if (calibration_active) begin
-      start_run  = antenna == calibration_head;
-      if (capture_count == 3'(CALIBRATION_CAPTURES - 1)) start_kind = RUN_FINISH;
-      else                                               start_kind = RUN_ACCUMULATE;
-    end else begin
-      start_run  = lms_enable;
-    end
-    start_run = start_run && start && !running;
+    if (!calibration_active)                                 start_kind = RUN_UPDATE;
+    else if (capture_count == 3'(CALIBRATION_CAPTURES - 1)) start_kind = RUN_FINISH;
+    else                                                     start_kind = RUN_ACCUMULATE;
   end
 
   // busy covers the start cycle itself, so that it falls exactly the run
   // length after start.
-  assign busy = running || start_run;
+  assign busy = busy_fixed || (start_update && lms_enable);
 
   // ---------------------------------------------------------------- run counters
   run_kind_t   run_kind;
@@ -126,6 +131,8 @@ module lms_engine
   assign run_last = running && counter == (run_kind == RUN_ACCUMULATE ? 11'(ACCUMULATE_CYCLES - 1)
                                                                       : 11'(UPDATE_CYCLES - 1));
 
+  // slot_active and closing are registers of their own, set and cleared with
+  // the counters, because they fan out across the arithmetic (check below).
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       running     <= 1'b0;
@@ -135,6 +142,8 @@ module lms_engine
       phase       <= '0;
       subband     <= '0;
       slots_done  <= 1'b0;
+      slot_active <= 1'b0;
+      closing     <= 1'b0;
     end else if (start_run) begin
       running     <= 1'b1;
       run_kind    <= start_kind;
@@ -143,21 +152,28 @@ module lms_engine
       phase       <= '0;
       subband     <= '0;
       slots_done  <= 1'b0;
+      slot_active <= start_kind != RUN_ACCUMULATE;
+      closing     <= 1'b0;
     end else if (running) begin
       running <= !run_last;
       counter <= counter + 1'b1;
       if (phase == 7'(SLOT_CYCLES - 1)) begin
         phase   <= '0;
         subband <= subband + 1'b1;
-        if (subband == 4'(SUBBANDS - 1)) slots_done <= 1'b1;
+        if (subband == 4'(SUBBANDS - 1)) begin
+          slots_done  <= 1'b1;
+          slot_active <= 1'b0;
+          closing     <= run_kind == RUN_UPDATE;
+        end
       end else begin
         phase <= phase + 1'b1;
       end
+      if (run_last) begin
+        slot_active <= 1'b0;
+        closing     <= 1'b0;
+      end
     end
   end
-
-  assign slot_active = running && run_kind != RUN_ACCUMULATE && !slots_done;
-  assign closing     = running && run_kind == RUN_UPDATE && slots_done;
 
   // An accumulation reads subband n in cycle n + 1 of the run, every other run
   // holds the address for the whole subband slot.
@@ -175,13 +191,22 @@ module lms_engine
   // calibrating crosses into ctrl, so it is a register of its own. The OR of
   // calibration_active and calibrate_pending could drop for a moment on the
   // edge that hands a queued command over to the calibration.
-  logic pending_next;
-  logic active_next;
-  logic finish_last;
+  logic       pending_next;
+  logic       active_next;
+  logic [2:0] head_next;
+  logic       head_step;
+  logic       finish_last;
 
   assign pending_next = hold_command && (calibrate_pending || calibrate);
-  assign finish_last  = run_last && run_kind == RUN_FINISH && calibration_head == 3'(ANTENNAS - 1);
+  assign head_step    = run_last && run_kind == RUN_FINISH;
+  assign finish_last  = head_step && calibration_head == 3'(ANTENNAS - 1);
   assign active_next  = restart || (calibration_active && !finish_last);
+
+  always_comb begin
+    head_next = calibration_head;
+    if (head_step) head_next = calibration_head + 3'd1;
+    if (restart)   head_next = '0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -194,16 +219,33 @@ module lms_engine
       calibrate_pending  <= pending_next;
       calibration_active <= active_next;
       calibrating        <= pending_next || active_next;
+      calibration_head   <= head_next;
       if (run_last && run_kind == RUN_ACCUMULATE) capture_count <= capture_count + 1'b1;
-      if (run_last && run_kind == RUN_FINISH) begin
-        capture_count    <= '0;
-        calibration_head <= calibration_head + 1'b1;
-      end
-      if (restart) begin
-        calibration_head <= '0;
-        capture_count    <= '0;
-      end
+      if (head_step || restart) capture_count <= '0;
     end
+  end
+
+  // ---------------------------------------------------------------- registered start decision
+  logic running_next;
+  logic head_match_next;
+
+  assign running_next    = start_run || (running && !run_last);
+  assign head_match_next = antenna_next == head_next;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_calibration <= 1'b0;
+      start_update      <= 1'b0;
+      busy_fixed        <= 1'b0;
+    end else begin
+      start_calibration <= start_next && !running_next && active_next && head_match_next;
+      start_update      <= start_next && !running_next && !active_next;
+      busy_fixed        <= running_next || (start_next && active_next && head_match_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_next) antenna <= antenna_next;
   end
 
   // ==========================================================================
@@ -325,7 +367,6 @@ module lms_engine
   logic field_correction_q;
   logic field_reference;
   logic field_delay;
-  logic field_sign;
 
   always_ff @(posedge clk) begin
     register_read      <= table_ram[register_addr];
@@ -337,17 +378,25 @@ module lms_engine
     field_delay        <= table_rd_addr[8:7] == 2'b11;
   end
 
-  assign field_sign = (field_correction_i && register_read[35])
-                   || (field_correction_q && register_read[17])
-                   || (field_delay && register_read[31]);
+  // The terms are kept as nets of their own, so that synthesis leaves every
+  // bit two LUT levels after the EBR instead of chaining the shared sign.
+  (* keep *) logic        sign_correction;
+  (* keep *) logic        sign_delay;
+  (* keep *) logic [17:0] low_picked;
+
+  assign sign_correction = (field_correction_i && register_read[35]) || (field_correction_q && register_read[17]);
+  assign sign_delay      = field_delay && register_read[31];
+
+  always_comb begin
+    for (int b = 0; b < 18; b++)
+      low_picked[b] = (field_correction_i && register_read[18 + b]) || (field_low && register_read[b]);
+  end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 18; b++)
-      table_rd_data[b] <= (field_correction_i && register_read[18 + b])
-                       || (field_low && register_read[b])
-                       || (field_delay && register_read[b < 16 ? 16 + b : 31]);
+      table_rd_data[b] <= low_picked[b] || (field_delay && register_read[b < 16 ? 16 + b : 31]);
     for (int b = 18; b < 32; b++)
-      table_rd_data[b] <= field_sign || (field_reference && register_read[b]);
+      table_rd_data[b] <= sign_correction || sign_delay || (field_reference && register_read[b]);
     table_rd_q <= register_read[17:0];
   end
 
@@ -368,9 +417,15 @@ module lms_engine
   logic signed [15:0] delay_new;
   logic signed [15:0] turn_new;
 
+  // Whether the subband has a reference is selected a cycle before the
+  // reference is taken (check below). reference_valid changes only at the
+  // end of a run and on a card reset, which also resets the run.
+  logic reference_known;
+
   always_ff @(posedge clk) begin
+    reference_known <= reference_valid[run_entry];
     if (slot_active && phase == 7'd1) theta     <= engine_read;
-    if (slot_active && phase == 7'd2) reference <= reference_valid[run_entry] ? engine_read[31:0] : '0;
+    if (slot_active && phase == 7'd2) reference <= reference_known ? engine_read[31:0] : '0;
   end
 
   // ---------------------------------------------------------------- delay word
@@ -563,9 +618,31 @@ module lms_engine
 
   // ---------------------------------------------------------------- checks
 `ifndef SYNTHESIS
+  // The capture as it stands in the start cycle, and the decision that the
+  // start cycle would take from it.
+  logic start;
+  logic start_direct;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) start <= 1'b0;
+    else     start <= start_next;
+  end
+
+  assign start_direct = start && !running && (calibration_active ? antenna == calibration_head : lms_enable);
+
   always_ff @(posedge clk) begin
+    if ((start_run != start_direct || busy != (running || start_direct)))
+      $error("lms_engine: registered start %0d busy %0d, in the start cycle start %0d busy %0d",
+             start_run, busy, start_direct, running || start_direct);
     if (start && running)
       $error("lms_engine: start while busy");
+    if (slot_active != (running && run_kind != RUN_ACCUMULATE && !slots_done)
+        || closing != (running && run_kind == RUN_UPDATE && slots_done))
+      $error("lms_engine: slot_active %0d closing %0d, running %0d kind %0d slots done %0d", slot_active, closing,
+             running, run_kind, slots_done);
+    if (slot_active && phase == 7'd2 && reference_known != reference_valid[run_entry])
+      $error("lms_engine: reference of entry %0d selected as %0d, valid %0d", run_entry, reference_known,
+             reference_valid[run_entry]);
     if (reload_valid && running)
       $error("lms_engine: reload during a run");
     if (running && counter != 11'd1 && (alarm_copy != antenna_alarm || delay_alarm_copy != delay_alarm[run_antenna]))

@@ -20,8 +20,8 @@ module lms_engine_tb;
   logic [31:0]        p_threshold = 32'h0010_0000;
   logic               calibrate = 1'b0;
   logic               calibrating;
-  logic               start = 1'b0;
-  logic [2:0]         antenna = '0;
+  logic               start_next = 1'b0;
+  logic [2:0]         antenna_next = '0;
   logic               busy;
   logic [3:0]         sum_addr;
   logic signed [40:0] sum_c_i;
@@ -205,23 +205,28 @@ module lms_engine_tb;
     end
     if (expected_event < 0) fail("run without an event line");
 
-    // Cycle 0 is the start cycle. After a reset the loop ends on the release
-    // cycle, so the next command acts in the first cycle out of reset.
+    // Cycle -1 announces the capture and cycle 0 is the start cycle. After a
+    // reset the loop ends on the release cycle, so the next command acts in
+    // the first cycle out of reset.
     last_cycle  = reset_at != 0 ? reset_at + 4 : expected_busy + 4;
     busy_cycles = 0;
     busy_fall   = -1;
     events      = 0;
     event_cycle = -1;
-    for (int n = 0; n <= last_cycle; n++) begin
+    for (int n = -1; n <= last_cycle; n++) begin
       next_cycle();
-      start   = n == 0;
-      antenna = 3'(run_antenna);
+      start_next   = n == -1;
+      antenna_next = 3'(run_antenna);
       if (calibrate_at != 0) calibrate = n == calibrate_at;
       if (reset_at != 0 && n == reset_at)     rst = 1'b1;
       if (reset_at != 0 && n == reset_at + 4) rst = 1'b0;
       if (n >= 8 && n - 8 < during_address.size())
         issue_read(during_address[n - 8], during_data[n - 8]);
       sample();
+      if (n < 0) begin
+        if (busy || corr_out_valid || alarm_event) fail($sformatf("run %0d (line %0d): engine active in the announcing cycle", runs, run_line));
+        continue;
+      end
 
       if (busy && busy_fall < 0) busy_cycles++;
       if (!busy && busy_fall < 0) busy_fall = n;
