@@ -454,10 +454,13 @@ E7   The LMS engine alone missed its 120 MHz aim   Low       The field select is
      table RAM with five LUTs after the EBR                  ahead and a step has one carry chain per
      output, after one flop elsewhere moved the              register, with every result and cycle
      placement.                                              unchanged.
-E8   adapt_path alone misses its 120 MHz dsp aim   Low       Open. The whole card meets dsp on every       \-          make ooc OOC_UNITS=adapt_path      open, 119.55 MHz
-     on the LMS engine's start decision, from                seed.                                                     (112.71 MHz on 2ebeb79)            on 412a10e
-     engine_antenna through start_run and busy
-     into the correlator's start.
+E8   adapt_path alone missed its 120 MHz dsp aim   Low       The engine registers its start decision       \-          make ooc, all four units           pass, 660b4ab,
+     on the LMS engine's start decision, from                from the cycle before, the sequencer its                  (119.55 MHz on 412a10e)            129.43 MHz
+     engine_antenna through start_run and busy               lookup, so the correlation start judges
+     into the correlator's start, in one cycle.              registers only; the engine's reference
+                                                             select, slot_active and closing are
+                                                             registered and the register read's terms
+                                                             kept, every result and cycle unchanged.
 ===  ============================================  ========  ============================================  ==========  =================================  ====================
 
 

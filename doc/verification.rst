@@ -1881,10 +1881,11 @@ not read, or the netlist, whose TRELLIS_FF model starts at its reset value.
 6.8 Release run
 ---------------
 
-``make release`` ran on the commit a93d1b3 (release 1.4) from a clean
-checkout and passed every stage in 41 min, with the results below. Release
-1.3 (b46609a) passed the same way with 228 model tests, 52 card tests, 19
-planted faults and 98.22 % line coverage. The candidate for release 1.2,
+``make release`` ran on the commit 660b4ab (release 1.5) from a clean
+checkout and passed every stage in 35 min, with the results below. Release
+1.4 (a93d1b3) passed the same way with 228 model tests, 55 card tests, 19
+planted faults and 98.22 % line coverage, and release 1.3 (b46609a) with
+228 model tests, 52 card tests, 19 planted faults and 98.22 %. The candidate for release 1.2,
 28d9c22, passed every stage with 210 model tests, 50 card tests, 18 planted
 faults and 98.21 % line coverage, but seed 4 of its place and route never
 ended (Place and Route of the Card, Record, section 22). Release 1.1
@@ -1903,7 +1904,7 @@ unit testbenches                      8 of 8 pass, with their self-checks; the L
 card testbench, short frames          55 of 55 pass, no known failure
 planted faults                        19 caught (11 drawn; X1 to X8 directed),
                                       0 missed, F1 equivalent
-line coverage (section 10)            98.22 %, 2,762 of 2,812 lines
+line coverage (section 10)            98.24 %, 2,793 of 2,843 lines
 ``make tb-full``                      smoke, tb_selfcheck, release_offset_jump and
                                       release_offset_start pass, smoke with 7 of 7
                                       antenna frames bit for bit, latency
@@ -1922,7 +1923,7 @@ four-state run                        pass, no X at a pin or in 45 register
                                       reads; the +inject_x run fails as required
                                       (3,578 failed X checks)
 place and route, four seeds           every seed met (Place and Route of the Card,
-                                      Record, section 24)
+                                      Record, section 25)
 ====================================  ==============================================
 
 The latency is 12 ns longer than release 1.1's, because the testbench's
@@ -2868,6 +2869,72 @@ planted faults F7, F12, X4, X5, X6, X8    6 caught, 0 missed
 F7 inverts the rotation select of the registered CORDIC input, which takes
 the place of the select it inverted before.
 
+6.19 Registered start decisions
+-------------------------------
+
+Five decisions of the adaptation path are now registered a cycle ahead,
+without moving a result or a cycle (Out-of-Context Unit Timing, Record,
+section 11).
+
+* The LMS engine takes each capture a cycle before its start cycle, and
+  registers whether it starts a calibration capture, whether it starts an
+  update if LMS enable is set, and whether the engine is busy apart from
+  that update, from the values that the calibration queue and the run
+  counters take at the end of that cycle. LMS enable is still judged in
+  the start cycle, so the schedule of the Specification, section 7.6, and
+  the busy times are those of before.
+* The slot lookup of the adaptation sequencer is registered from the cycle
+  before it, with its match and slot, so the correlation start is one LUT
+  of registers.
+* The engine selects whether a subband has a calibration reference a cycle
+  before it takes the reference.
+* The engine's slot_active and closing are registers set and cleared with
+  the run counters.
+
+Each change carries a check in the RTL that compares, in every cycle, the
+register with the form it replaced: the engine's start and busy with the
+decision taken in the start cycle from the capture as it then stands, the
+lookup with the stage A count, slot_active and closing with the run
+registers, and the reference select in the cycle that uses it. The runs on
+the tree of 660b4ab are given below.
+
+========================================  ==========================================
+Run                                       Result
+========================================  ==========================================
+``make tb``                               55 of 55 passed, the closed-loop tests bit
+                                          for bit against the model
+tb/unit/run_lms.sh                        1,626 runs and 115,253 vector lines passed,
+                                          each capture announced a cycle before its
+                                          start, and lms_selfcheck passed
+``make ooc``                              every unit met (section 6.8 and the
+                                          record)
+========================================  ==========================================
+
+Each check was seen to fail once on a bad input in a copy of the tree, as
+listed below.
+
+==============================================  ==================================================
+Bad input                                       First failure
+==============================================  ==================================================
+calibration start registered without the head   ``lms_engine: registered start 1 busy 0, in the
+                                                start cycle start 0 busy 0`` in the LMS engine's
+                                                unit test at 9,234.5 ns
+lookup registered two cycles ahead              ``adapt_path: registered lookup 1, stage A count
+                                                319 busy 1`` in smoke at 17,140.444 ns
+reference select of the neighbouring entry      ``lms_engine: reference of entry 82 selected as 1,
+                                                valid 0`` in the LMS engine's unit test at
+                                                267,162.5 ns
+closing set at the end of every run's slots     ``lms_engine: slot_active 0 closing 1, running 1
+                                                kind 1 slots done 1`` in the LMS engine's unit
+                                                test at 25,866.5 ns
+==============================================  ==================================================
+
+A capture announced in the last cycle of a run is decided from the
+counters of the next cycle. The card cannot produce it, since the engine
+starts SUBCARRIERS + 9 cycles after a lookup that found it idle, and the
+unit test leaves idle cycles after every run, so that case is judged by
+the check alone, in neither test.
+
 7 Planted Faults
 ================
 
@@ -3219,9 +3286,10 @@ The lines are counted by the following rules.
 ------------
 
 The figures below come from ``make coverage`` in the release run on commit
-a93d1b3 (release 1.4), in which every test passed (55 of the card testbench
-and 8 of the unit testbenches). The total is 2,762 of 2,812 lines, 98.22 %.
-Release 1.3 (b46609a, 52 card tests) gave 2,761 of 2,811 lines, 98.22 %. The
+660b4ab (release 1.5), in which every test passed (55 of the card testbench
+and 8 of the unit testbenches). The total is 2,793 of 2,843 lines, 98.24 %.
+Release 1.4 (a93d1b3) gave 2,762 of 2,812 lines, 98.22 %, and release 1.3
+(b46609a, 52 card tests) 2,761 of 2,811 lines, 98.22 %. The
 release 1.2 candidate, 28d9c22, gave 2,751 of 2,801 lines, 98.21 %, and
 the first release run for 1.2, on 4324c06, 2,719 of 2,769 lines, 98.19 %.
 Release 1.1 (9cf5215, 48 card tests) gave 2,707 of 2,757 lines, 98.19 %,
@@ -3234,7 +3302,7 @@ The lines per file are given in the following table.
 ========================  =======  =========  =========
 File                      Lines    Reached    Percent
 ========================  =======  =========  =========
-adapt_path.sv             61       61         100.00
+adapt_path.sv             68       68         100.00
 antenna_tx.sv             175      160        91.43
 card_top.sv               1        1          100.00
 cdc_sync.sv               9        9          100.00
@@ -3252,7 +3320,7 @@ host_weight_store.sv      63       62         98.41
 layer_rx.sv               236      230        97.46
 link_align.sv             71       71         100.00
 lms_bit_length.sv         15       15         100.00
-lms_engine.sv             174      174        100.00
+lms_engine.sv             198      198        100.00
 lms_subband.sv            223      223        100.00
 obs_capture.sv            50       50         100.00
 obs_fft.sv                30       30         100.00
@@ -3269,7 +3337,7 @@ symbol_timer.sv           27       27         100.00
 weight_fold.sv            126      126        100.00
 weight_path.sv            101      101        100.00
 weight_unit.sv            62       62         100.00
-total                     2,812    2,762      98.22
+total                     2,843    2,793      98.24
 ========================  =======  =========  =========
 
 The first run, on the RTL of commit d6f1911 with the same steps run by hand,
@@ -3306,7 +3374,7 @@ b0236476a8df6eee, seen b0236476a8e06eee (and 245 more)``.
 10.3 Lines not reached
 ----------------------
 
-The 50 lines not reached on commit a93d1b3 are given in the following
+The 50 lines not reached on commit 660b4ab are given in the following
 table, grouped by reason. They are the lines of 28d9c22 and b46609a, with
 those of reg_bus moved by the lines added before them.
 

@@ -365,9 +365,9 @@ calibration head, start_run and busy into the correlator's start, with
 1.66 ns of logic and 6.71 ns of routing (8.36 ns). The same unit on the RTL
 of release 1.3 (2ebeb79) gave dsp 112.71 MHz, on the same decision into the
 run registers' enables (8.87 ns, 1.84 ns logic), so the miss predates this
-release and was not measured in release 1.2 or 1.3. It is listed in the
-known issues. The whole card meets the dsp clock on every seed (Place and
-Route of the Card, Record).
+release and was not measured in release 1.2 or 1.3. The whole card met the
+dsp clock on every seed (Place and Route of the Card, Record). Release 1.5
+mends the path (section 11).
 
 ``make unit-util`` in the release run on a93d1b3 gave the figures below, in
 Comb cells of the hierarchical synthesis.
@@ -386,4 +386,83 @@ field select added 24 and the registered CORDIC input 7, and the CORDIC step
 without its second adder per register took off 127. The register bus and statistics grew
 from 5,133 to 5,143 Comb cells with the ALARM term for a stopped
 observation clock.
+
+11 Release 1.5
+==============
+
+adapt_path alone missed its dsp aim on the LMS engine's start decision
+(section 10): the engine compared its antenna with the calibration head,
+formed start_run and busy, and busy reached the correlator's start and its
+run registers in the same cycle, across the unit. Inside the engine the same
+decision fed the calibration queue and the enables of the run registers.
+
+The engine now takes the capture a cycle before its start cycle and
+registers the decision from the values that the calibration queue and the
+run counters take at the end of that cycle: a calibration start, an update
+start that still waits for LMS enable in the start cycle, and busy apart
+from that update. The sequencer registers the slot lookup, its match and
+its slot from the cycle before the lookup. The correlation start is then
+one LUT of registers. Every change keeps each result and cycle, and carries
+a check in the RTL against the form it replaced (Test Plan, section 6.19).
+
+Each run below was ``make ooc`` on the working tree at seed 1, adding one
+change, and the worst dsp path of each run gave the next change.
+
+============================================  ==========  ==========  ================================================
+Change                                        lms_engine  adapt_path  Worst path of the unit that missed
+                                              (MHz)       dsp (MHz)
+============================================  ==========  ==========  ================================================
+none (412a10e)                                122.96      119.55      adapt_path: engine_antenna to the correlator's
+                                                                      start, 8.36 ns, 1.66 ns logic
+start decision and lookup registered          118.16      122.16      lms_engine: subband through the 128:1 select
+                                                                      of reference_valid to reference, 8.46 ns,
+                                                                      2.12 ns logic
+reference select taken a cycle earlier        124.22      119.93      adapt_path: register read, EBR clock-to-out
+                                                                      4.26 ns and four LUTs to table_rd_data,
+                                                                      8.34 ns, 5.16 ns logic
+register read terms kept as nets              115.73      126.87      lms_engine: run registers through closing into
+                                                                      the LMS step's base, the v_next adder and the
+                                                                      CORDIC input, 8.64 ns, 2.37 ns logic
+slot_active and closing registered (660b4ab)  126.31      129.43      none
+============================================  ==========  ==========  ================================================
+
+The worst dsp path of the card on seed 2 of release 1.4 ran through closing
+into the same select of the LMS step's base (Place and Route of the Card,
+Record, section 24.1). The register read had
+been decoded beside the RAM read in release 1.4 (section 10), but synthesis
+chained the shared sign bit through four LUTs after the EBR again. Its sign
+and low-word terms are now kept nets, which leaves two LUTs after the EBR.
+
+``make ooc`` of all four units on 660b4ab gave the following figures.
+
+==========  ============  ===========  ======  ==========  ================  ======
+Unit        TRELLIS_COMB  TRELLIS_FF   DP16KD  MULT18X18D  Fmax (MHz)        Target
+==========  ============  ===========  ======  ==========  ================  ======
+obs_fft     4,266         2,062        6       16          185.39            120
+lms_engine  7,590         3,067        2       4           126.31            120
+correlator  1,000         902          2       8           181.49            120
+adapt_path  13,857        7,166        15      28          dsp 129.43,       120
+                                                           core 286.62,
+                                                           orx 344.47
+==========  ============  ===========  ======  ==========  ================  ======
+
+Every unit meets its target. The worst path of the engine alone is now a
+CORDIC register through the range compare of the candidate (7.92 ns, 3.04
+ns logic), and that of adapt_path's dsp clock a CORDIC register through
+the slope alarm compare (7.73 ns, 3.15 ns logic).
+
+``make unit-util`` in the release run on 660b4ab gave the figures below, in
+Comb cells of the hierarchical synthesis.
+
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+Run                              Commit    LMS    LMS     LMS         Fold   Fold    Fold
+                                           Comb   DP16KD  MULT18X18D  Comb   DP16KD  MULT18X18D
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+release 1.4                      a93d1b3   9,211  5       12          1,022  1       4
+release 1.5                      660b4ab   9,275  5       12          1,022  1       4
+limit (1.1 x release 1.0)                  9,336  5       13          1,243  1       4
+===============================  ========  =====  ======  ==========  =====  ======  ==========
+
+The registered decisions and the kept nets add 64 Comb cells to the
+correlator and LMS, which stay 61 under the limit.
 
