@@ -322,9 +322,11 @@ committed seed is build/pnr/seed2/card_top.bit. Its SHA-256 is computed with
    sha256sum build/pnr/seed2/card_top.bit
 
 and is given in the following table. No bitstream is committed. The
-``make release`` run from a clean checkout of a93d1b3 (release 1.4) gave
+``make release`` run from a clean checkout of 660b4ab (release 1.5) gave
 this hash, and ``make seeds`` in a second tree with the same RTL,
-constraints and flow gave the same bitstream. Release 1.3 (b46609a) gave
+constraints and flow gave the same bitstream. Release 1.4 (a93d1b3) gave
+ff6e16e5904eb47139ac0f4c207cfb98cccb42c35df9f64004dbb837f6dee032, and
+release 1.3 (b46609a)
 d9742ad6e6b727fc1b9112f8b648ed0c8c9d5c1e1c28fff42f69574a40dbb1a1. The
 candidate for release 1.2, 28d9c22, gave
 fc7ab5e9dd7fc410fd183d3aa67c8489d89062e79659bf98ba27670e0c11c8c8 but was
@@ -335,9 +337,9 @@ never closed, because seed 4 had not ended its routing. Release 1.1
 ================  ================================================================
 Item              Value
 ================  ================================================================
-Release commit    a93d1b3 (release 1.4)
+Release commit    660b4ab (release 1.5)
 Bitstream         build/pnr/seed2/card_top.bit
-SHA-256           ff6e16e5904eb47139ac0f4c207cfb98cccb42c35df9f64004dbb837f6dee032
+SHA-256           7f632970af9842b596a67478c40efbc420e863bd0a3f301943b96aa6b49dc339
 ================  ================================================================
 
 9 Cell Settings in the Bitstream

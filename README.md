@@ -1,4 +1,4 @@
-# falzarego-eq, release 1.4
+# falzarego-eq, release 1.5
 
 FPGA image of the eight-antenna beamforming and equalizer card. Eight
 frequency-domain layers arrive from the fronthaul card over LVDS, are weighted
@@ -82,14 +82,14 @@ picture and the loop study's plots.
 
 ## Status
 
-Commit a93d1b3 is release 1.4. `make release` ran on it from a clean
-checkout and passed every stage in 41 min: the tests, the four place-and-route
+Commit 660b4ab is release 1.5. `make release` ran on it from a clean
+checkout and passed every stage in 35 min: the tests, the four place-and-route
 seeds, line coverage, the full-size runs, the netlist runs, the four-state run
 and the per-unit utilization (Place and Route of the Card, Record, section
-24). Every seed meets every clock with the 5 % aim, and `make seeds` in a
+25). Every seed meets every clock with the 5 % aim, and `make seeds` in a
 second tree with the same RTL, constraints and flow gave the same four
 bitstreams. Every figure below comes from the release run unless its row
-names another commit or run. The commits after a93d1b3 add documents and
+names another commit or run. The commits after 660b4ab add documents and
 records only, with no change to the RTL, the testbench or the constraints. Short frames (`SHORT_FRAMES`) keep every rule of
 the specification but shrink a symbol to 500 core cycles and the FFT to 128
 points, so the testbench covers many symbols. Their numerology is given in
@@ -97,29 +97,29 @@ the FPGA Specification, section 1.1.
 
 | Item | Figure | Commit, run |
 |---|---|---|
-| Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | a93d1b3, `make release` |
-| Model tests | 228 passed | a93d1b3, `make release` |
-| Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,626 runs against the model's update_antenna, with K kept through a calibration by a delay alarm (16 subbands), by a subband alarm (97) and by a subband alarm beside a replaced K (45) | a93d1b3, `make release` (Card Testbench and Test Plan, section 6.12) |
-| Top-level testbench, short frames | 55 of 55 tests pass, among them 23 closed-loop tests bit for bit against the model; loop_delay_calibration shows the alarms of antenna 6 kept through its calibration by its delay alarm, loop_delay_alarm the delay alarm at ALARM, ALARM_MASK bit 8 and irq_n, loop_fold_batch a fold start at every cycle of a correction batch, loop_calibration_alarm and loop_calibration_alarm_delay subbands that keep K by their own alarms; every correction written into the fold's table is range-tested in every test; no known failure | a93d1b3, `make release` (Card Testbench and Test Plan, sections 5, 6.10, 6.13 and 6.14) |
-| RELEASE_OFFSET written at the start of a release (release_offset_jump) | 20 writes in traffic, decreases and increases of 1 to 10, each reaching core from just before payload word 0 is read to subcarrier 6, and 23 at full size: no RTL assertion fails, each write's antenna frame leaves with zero payload on all eight antennas and every other frame bit for bit; on the RTL of 040ed79 it stops at the framer's payload assertion and, run past it, sends another subcarrier's weighting on some antennas in 15 of the 20 writes | a93d1b3, `make release` with `make tb-full`; 040ed79 and 4addcc4, `make tb` and `make tb-full` (Card Testbench and Test Plan, section 6.15) |
-| RELEASE_OFFSET reaching the framer around a frame start (release_offset_start) | 26 placed writes, decreases and increases of 1 to 10, every cycle from 5 before to 5 after a frame start reached by a decrease and an increase, and the same writes at full size: no RTL assertion fails and every subcarrier leaves whole or zero; with the framer of 2ebeb79 both stop at the payload assertion in a write taken in a start cycle | a93d1b3, `make release`; the framer of 2ebeb79, `tb/run_tests.sh` (Card Testbench and Test Plan, section 6.16) |
-| Observation clock stop and ALARM bit 4 (obs_clock_loss) | four stops of 3.0 to 3.9 µs with the link up: ALARM reads exactly 0x10 after each, alarm_n falls 378 to 418 ns after the stop and irq_n with it while bit 4 is unmasked; an orx RESET write with the link up leaves ALARM clear; on 6038cb6 16 checks fail | a93d1b3, `make release`; 6038cb6 and bfeaa5a, `tb/run_tests.sh` (Card Testbench and Test Plan, section 6.17) |
-| Planted faults | 19 caught, 0 missed: 11 drawn, F1 listed as equivalent, and the directed X1 (corr_busy out of the fold start), X2 (the correlator's lookup tied low), X3 (the CRC marker copy tied low), X4, X5 and X6 (the calibration hold from the next subband, without the delay alarm, and at the pins), X7 (the receive framer's expected marker slot tied low) and X8 (the LMS engine's alarm copy tied low) | a93d1b3, `make release` (Card Testbench and Test Plan, section 7) |
-| Full-size tests (`make tb-full`) | smoke 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word, release_offset_jump and release_offset_start pass | a93d1b3, `make release` |
-| Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, the 16 returning subbands within 0.471° of their need (9.3° at subbands 0 and 15 of the delayed antenna); no capture discarded as busy in either | a93d1b3, `make release` (Full-Size Closed-Loop Step, Record) |
-| Latency at the pins, layer marker to antenna marker | 1,130.763 ns at release_offset 160 with the testbench's DDR cell models that follow the vendor's, identical after every reset and relink and equal on all antennas; limit 3 µs | a93d1b3, latency_resets, domain_resets, every loop test and the full-size runs (Primitive Models, Record) |
-| Line coverage of rtl/, every test of `make tb` and `make unit` | 98.22 % (2,762 of 2,812 lines, limit 90 %); 50 lines not reached, each with its reason | a93d1b3, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
-| Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,130.763 ns), loop_step passes on the short-frame netlist (1,600 frames and 214 corrections bit for bit) | a93d1b3, `make release` (Netlist Simulation and Four-State Run, Record) |
-| Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,578 failed checks) | a93d1b3, `make release` |
-| Place and route, seeds 1 to 4 | every clock with hold and the 5 % aim, every routed-delay bound, crossing bound and DSP block check met on all four seeds, with the SPI and sync_in registers in their I/O cells (sync_in pad route 0.050 ns on every seed, budget 0.05), every bitstream packed: core 140.13, 143.14, 150.88, 146.22 MHz (aim 131.25); lrx 159.72, 152.93, 164.88, 158.83 MHz (aim 131.25); orx 132.78, 121.26, 127.88, 145.48 MHz (aim 94.5); dsp 124.16, 116.39, 110.83, 111.72 MHz (aim 94.5); ctrl 134.21, 135.61, 139.00, 134.81 MHz; core-start launch spread 0.082, 0.053, 0.053, 0.062 ns (bound 0.4); router 194, 380, 249, 264 s | a93d1b3, `make release` (Place and Route of the Card, Record, section 24) |
-| Crossings on the routed design | 907 paths between clocks on each seed, every one within the bound of its crossing, and every synchronizer fed straight from a register; the same check fails the routed paths of 040ed79 seed 1 on four paths through the ORs behind calibrating and core_active | a93d1b3, `make release`; 040ed79, `make pnr SEED=1` (Place and Route of the Card, Record, sections 23.2 and 24.2) |
-| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on all four seeds, after 10, 11, 1, 6 multipliers were moved | a93d1b3, `make release` (Place and Route of the Card, Record, section 24) |
-| Pins of release 1.0 | `git diff a45b66f a93d1b3 -- constraints/card.lpf doc/pin_table.rst` prints nothing | a93d1b3 (Place and Route of the Card, Record, section 24.2) |
-| Bitstream of the committed seed | ff6e16e5904eb47139ac0f4c207cfb98cccb42c35df9f64004dbb837f6dee032, the same in the release run and in `make seeds` on a second tree of the same RTL, constraints and flow (412a10e), as are seeds 1, 3 and 4 | a93d1b3 (Beamforming and Equalizer Card, Hand-off, section 8) |
-| Utilization, seeds 1 to 4 | 30,555 TRELLIS_COMB, 23,049 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | a93d1b3, `make release` |
-| Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,211 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12); fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | a93d1b3, `make release` (Out-of-Context Unit Timing, Record, section 10) |
-| Utilization per unit (`make unit-util`) | 28,773 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | a93d1b3, `make release` |
-| LMS engine out of context, with the delay term | 122.96 MHz against the 120 MHz aim; UPDATE_CYCLES 1,600 against 1,710 | 412a10e (RTL of a93d1b3), `make ooc OOC_UNITS=lms_engine` (Out-of-Context Unit Timing, Record, section 10) |
+| Lint, Verilator `-Wall` and yosys read_slang, full and short frames | clean | 660b4ab, `make release` |
+| Model tests | 228 passed | 660b4ab, `make release` |
+| Unit testbenches (FFT at 1,024 and 128 points, LMS engine with the delay term, statistics) | 8 of 8 pass, each with a self-check that a changed expected value fails; the LMS engine in 1,626 runs against the model's update_antenna, with K kept through a calibration by a delay alarm (16 subbands), by a subband alarm (97) and by a subband alarm beside a replaced K (45), each capture announced a cycle before the engine starts | 660b4ab, `make release` (Card Testbench and Test Plan, sections 6.12 and 6.19) |
+| Top-level testbench, short frames | 55 of 55 tests pass, among them 23 closed-loop tests bit for bit against the model; loop_delay_calibration shows the alarms of antenna 6 kept through its calibration by its delay alarm, loop_delay_alarm the delay alarm at ALARM, ALARM_MASK bit 8 and irq_n, loop_fold_batch a fold start at every cycle of a correction batch, loop_calibration_alarm and loop_calibration_alarm_delay subbands that keep K by their own alarms; every correction written into the fold's table is range-tested in every test; the registered start decisions and lookup checked against their direct forms in every cycle; no known failure | 660b4ab, `make release` (Card Testbench and Test Plan, sections 5, 6.10, 6.13, 6.14 and 6.19) |
+| RELEASE_OFFSET written at the start of a release (release_offset_jump) | 20 writes in traffic, decreases and increases of 1 to 10, each reaching core from just before payload word 0 is read to subcarrier 6, and 23 at full size: no RTL assertion fails, each write's antenna frame leaves with zero payload on all eight antennas and every other frame bit for bit; on the RTL of 040ed79 it stops at the framer's payload assertion and, run past it, sends another subcarrier's weighting on some antennas in 15 of the 20 writes | 660b4ab, `make release` with `make tb-full`; 040ed79 and 4addcc4, `make tb` and `make tb-full` (Card Testbench and Test Plan, section 6.15) |
+| RELEASE_OFFSET reaching the framer around a frame start (release_offset_start) | 26 placed writes, decreases and increases of 1 to 10, every cycle from 5 before to 5 after a frame start reached by a decrease and an increase, and the same writes at full size: no RTL assertion fails and every subcarrier leaves whole or zero; with the framer of 2ebeb79 both stop at the payload assertion in a write taken in a start cycle | 660b4ab, `make release`; the framer of 2ebeb79, `tb/run_tests.sh` (Card Testbench and Test Plan, section 6.16) |
+| Observation clock stop and ALARM bit 4 (obs_clock_loss) | four stops of 3.0 to 3.9 µs with the link up: ALARM reads exactly 0x10 after each, alarm_n falls 378 to 418 ns after the stop and irq_n with it while bit 4 is unmasked; an orx RESET write with the link up leaves ALARM clear; on 6038cb6 16 checks fail | 660b4ab, `make release`; 6038cb6 and bfeaa5a, `tb/run_tests.sh` (Card Testbench and Test Plan, section 6.17) |
+| Planted faults | 19 caught, 0 missed: 11 drawn, F1 listed as equivalent, and the directed X1 (corr_busy out of the fold start), X2 (the correlator's lookup tied low), X3 (the CRC marker copy tied low), X4, X5 and X6 (the calibration hold from the next subband, without the delay alarm, and at the pins), X7 (the receive framer's expected marker slot tied low) and X8 (the LMS engine's alarm copy tied low) | 660b4ab, `make release` (Card Testbench and Test Plan, section 7) |
+| Full-size tests (`make tb-full`) | smoke 7 of 7 antenna frames bit for bit, tb_selfcheck names the changed word, release_offset_jump and release_offset_start pass | 660b4ab, `make release` |
+| Closed loop at full frame size (`make tb-loop-full`) | the 1 dB, 10° step: 700 frames and 232 corrections bit for bit; the 2 ns delay step at DELAY_MU 5: 960 frames, 492 corrections and 492 delay words bit for bit, the 16 returning subbands within 0.471° of their need (9.3° at subbands 0 and 15 of the delayed antenna); no capture discarded as busy in either | 660b4ab, `make release` (Full-Size Closed-Loop Step, Record) |
+| Latency at the pins, layer marker to antenna marker | 1,130.763 ns at release_offset 160 with the testbench's DDR cell models that follow the vendor's, identical after every reset and relink and equal on all antennas; limit 3 µs | 660b4ab, latency_resets, domain_resets, every loop test and the full-size runs (Primitive Models, Record) |
+| Line coverage of rtl/, every test of `make tb` and `make unit` | 98.24 % (2,793 of 2,843 lines, limit 90 %); 50 lines not reached, each with its reason | 660b4ab, `make coverage` in `make release` (Card Testbench and Test Plan, section 10) |
+| Netlist simulation (`make netlist-smoke`, `make netlist-loop`) | smoke and tb_selfcheck at full size pass on the synthesized netlist (7 of 7 frames bit for bit, latency 1,130.763 ns), loop_step passes on the short-frame netlist (1,600 frames and 214 corrections bit for bit) | 660b4ab, `make release` (Netlist Simulation and Four-State Run, Record) |
+| Four-state run (`make four-state`) | no X or Z at any output pin from the release of rst_n to 504.6 µs, none in 45 register reads; the run with an X put into the layer CRC error counter fails (3,578 failed checks) | 660b4ab, `make release` |
+| Place and route, seeds 1 to 4 | every clock with hold and the 5 % aim, every routed-delay bound, crossing bound and DSP block check met on all four seeds, with the SPI and sync_in registers in their I/O cells (sync_in pad route 0.050 ns on every seed, budget 0.05), every bitstream packed: core 146.01, 135.21, 144.95, 141.14 MHz (aim 131.25); lrx 150.11, 145.43, 159.82, 152.14 MHz (aim 131.25); orx 126.77, 129.70, 117.65, 128.73 MHz (aim 94.5); dsp 118.82, 122.03, 124.19, 124.75 MHz (aim 94.5); ctrl 139.39, 136.39, 130.11, 142.19 MHz; core-start launch spread 0.063, 0.092, 0.055, 0.040 ns (bound 0.4); router 602, 532, 459, 180 s | 660b4ab, `make release` (Place and Route of the Card, Record, section 25) |
+| Crossings on the routed design | 907 paths between clocks on each seed, every one within the bound of its crossing, and every synchronizer fed straight from a register; the same check fails the routed paths of 040ed79 seed 1 on four paths through the ORs behind calibrating and core_active | 660b4ab, `make release`; 040ed79, `make pnr SEED=1` (Place and Route of the Card, Record, sections 23.2 and 25.2) |
+| DSP blocks on one clock (review findings C9, V9) | every DSP block on one clock, every multiplier register on CLK0 and every CE line high and RST line low on all four seeds, after 5, 7, 11, 8 multipliers were moved | 660b4ab, `make release` (Place and Route of the Card, Record, section 25) |
+| Pins of release 1.0 | `git diff a45b66f 660b4ab -- constraints/card.lpf doc/pin_table.rst` prints nothing | 660b4ab (Place and Route of the Card, Record, section 25.2) |
+| Bitstream of the committed seed | 7f632970af9842b596a67478c40efbc420e863bd0a3f301943b96aa6b49dc339, the same in the release run and in `make seeds` on a second tree of the same RTL, constraints and flow (the working tree of 660b4ab), as are seeds 1, 3 and 4 | 660b4ab (Beamforming and Equalizer Card, Hand-off, section 8) |
+| Utilization, seeds 1 to 4 | 30,574 TRELLIS_COMB, 23,053 TRELLIS_FF, 108 DP16KD, 100 MULT18X18D, 48 I/O | 660b4ab, `make release` |
+| Growth of the delay term (`make unit-util`, limit 1.1 times release 1.0) | correlator and LMS 9,275 LUTs, 5 DP16KD, 12 MULT18X18D (limits 9,336, 5, 13; release 1.0 8,488, 5, 12); fold 1,022 LUTs, 1 DP16KD, 4 MULT18X18D (limits 1,243, 1, 4) | 660b4ab, `make release` (Out-of-Context Unit Timing, Record, section 11) |
+| Utilization per unit (`make unit-util`) | 28,837 LUTs, carry and RAM LUTs counted, against the estimate of 46,100, 108 DP16KD against 150, 100 MULT18X18D against 96; per unit in the known issues | 660b4ab, `make release` |
+| Adaptation units out of context (`make ooc`, seed 1) | every unit meets the 120 MHz aim: obs_fft 185.39 MHz, lms_engine 126.31 MHz with the delay term, correlator 181.49 MHz, adapt_path dsp 129.43 MHz (119.55 MHz in release 1.4); UPDATE_CYCLES 1,600 against 1,710 | 660b4ab, `make ooc` (Out-of-Context Unit Timing, Record, section 11) |
 | Link timing budgets at the pins | margin per side: layer 0.280 ns, observation 0.669 ns, antenna 0.120 ns, with the assumed source, board and front-end figures marked; MISO 1.3 ns at 6.25 MHz | FPGA Interface Specification, sections 3.6 and 4.3 |
 | Pin and bank plan | every port placed with its ball and I/O type, checked against the plan; the committed Pin Table equals a fresh generation from the LPF | `make pins` in CI |
 | CI (`.ci/run` from a clean clone, empty HOME) | passed in 692 s (11 min 32 s) with the stages side by side and the Verilator models compiled through ccache | 2ebeb79, CI |
@@ -150,8 +150,8 @@ fed straight from a register, and the sync_in register sits in its pin's
 I/O cell on every seed. Line coverage is above 90 %, and the four-state run
 shows no unknown output or register read after reset. A stop of the
 observation clock sets ALARM bit 4 like any other loss of a link that was
-up. The LMS engine placed alone meets its 120 MHz aim, and adapt_path alone
-misses it by 0.45 MHz (known issues).
+up. Each adaptation unit placed alone meets its 120 MHz aim, with the LMS
+engine's start and the correlation start taken from registers.
 
 What is open is listed below. `make cell-settings`, which compares every
 cell setting with the text configuration, fails on the cleared modes of
@@ -205,14 +205,13 @@ the following limits.
 
 | Issue | Reason | Status |
 |---|---|---|
-| Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.417 to 0.497 ns on the seeds of a93d1b3); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four seeds of a93d1b3 (0.053 to 0.082 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
-| adapt_path out of context at dsp 119.55 MHz against the 120 MHz aim (412a10e); 112.71 MHz on the RTL of release 1.3 (2ebeb79), a miss not measured in releases 1.2 and 1.3 | its worst path is the LMS engine's start decision, from engine_antenna through the compare with the calibration head, start_run and busy into the correlator's start, with 1.66 ns of logic and 6.71 ns of routing; the engine alone meets its aim at 122.96 MHz | the whole card meets dsp on every seed (aim 94.5 MHz); not mended (Out-of-Context Unit Timing, Record, section 10) |
-| Resource figures differ from the requirements' estimates (a93d1b3, `make unit-util`): 28,773 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,211 against 6,500, the register bus and statistics 5,143 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
+| Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.262 to 0.356 ns on the seeds of 660b4ab); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four seeds of 660b4ab (0.040 to 0.092 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
+| Resource figures differ from the requirements' estimates (660b4ab, `make unit-util`): 28,837 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,275 against 6,500, the register bus and statistics 5,143 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
 | No region or locked cell holds the core logic; 9 of the 20 placement groups (Antenna weighting unit 2, Antenna weighting unit 3, Antenna weighting unit 4, Antenna weighting unit 5, Antenna weighting unit 6, Antenna weighting unit 7, Weighting broadcast, gather and host weights, Weight fold and bank swap, Subband correlator and complex LMS) change their majority third between seeds 1, 2, 3 and 4 of 4324c06 | regions per weighting unit stalled both placers, and no run has shown a region to help | every seed meets; Floorplan, section 3 |
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
 | Netlist runs leave out probes that synthesis removes | the bank beside payload word 0, the corr_update pulse, the store state, the register bus request, the launch edge of the core start and the correction tables have no net in the netlist; ctrl_reset_in_copy, domain_resets, loop_resets, first_cycle_spi, statistics, calibrate_in_reset, clock_stop_in_read, core_start_skew, loop_transfer_resets and core_clock_loss cannot run on it, the delay-term probes are left out, and the other tests except smoke, tb_selfcheck and loop_step were not run (Card Testbench and Test Plan, section 6.6) | listed |
-| Synthesis maps logic off the deepest paths of the whole card for area, so a path of a fast clock can grow to eight or nine LUTs | abc9 is given one delay target, that of the card's critical path, and the clock domains are not known to it; the receive framer had eight LUTs from word_idle and put lrx at 127.99 MHz on one seed | the framer and the antenna framer's CRC marker are held in kept nets of four inputs (Card Testbench and Test Plan, section 6.11); every seed of a93d1b3 meets every aim; other paths are found only by place and route |
-| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 194, 380, 249 and 264 s of routing on seeds 1 to 4 of a93d1b3, 209, 1,541, 184 and 160 s on b46609a, most of seed 2's on its last 100 arcs; seed 4 of 28d9c22 not ended after 5 h 19 min; 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06 | the cause of the tails was not traced; nextpnr's router2 routes every seed of 28d9c22 in 130 to 291 s but misses core on all four, at 126.95 MHz at best with timing-driven ripup against the 131.25 MHz aim (Place and Route of the Card, Record, section 22.5); every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (a93d1b3, b46609a, 28d9c22, 1df7cd8 and aceb2a1, seed 2) | `make pnr` stops a seed still in nextpnr after PNR_LIMIT (7,200 s) and reports it as not met, so `make release` ends within about two and a half hours and reports every seed (Place and Route of the Card, Record, sections 22.5 and 23) |
+| Synthesis maps logic off the deepest paths of the whole card for area, so a path of a fast clock can grow to eight or nine LUTs | abc9 is given one delay target, that of the card's critical path, and the clock domains are not known to it; the receive framer had eight LUTs from word_idle and put lrx at 127.99 MHz on one seed | the framer and the antenna framer's CRC marker are held in kept nets of four inputs (Card Testbench and Test Plan, section 6.11), and so is the LMS engine's register read (section 6.19); every seed of 660b4ab meets every aim; other paths are found only by place and route |
+| nextpnr's router spends most of its time on the last few hundred arcs of some seeds: 602, 532, 459 and 180 s of routing on seeds 1 to 4 of 660b4ab, 194, 380, 249 and 264 s on a93d1b3, 209, 1,541, 184 and 160 s on b46609a, most of seed 2's on its last 100 arcs; seed 4 of 28d9c22 not ended after 5 h 19 min; 2,200 s, 7,978 s, 5,634 s and 340 s on 4324c06 | the cause of the tails was not traced; nextpnr's router2 routes every seed of 28d9c22 in 130 to 291 s but misses core on all four, at 126.95 MHz at best with timing-driven ripup against the 131.25 MHz aim (Place and Route of the Card, Record, section 22.5); every seed that ended had every arc routed, and a seed gives the same bitstream in every checkout (660b4ab, a93d1b3, b46609a, 28d9c22, 1df7cd8 and aceb2a1, seed 2) | `make pnr` stops a seed still in nextpnr after PNR_LIMIT (7,200 s) and reports it as not met, so `make release` ends within about two and a half hours and reports every seed (Place and Route of the Card, Record, sections 22.5 and 23) |
 | ABSENT_WORDS, the statistics and the snapshots are not judged across a RELEASE_OFFSET write | release_offset_write, release_offset_modulo and release_offset_jump judge the antenna frames, the marker gaps, the latency, the lead and the read-back | listed in the Card Testbench and Test Plan, section 9 |
 | A fold start that meets a correction batch write is tested only with the fold request forced on an internal net (loop_fold_batch) | the loop cannot be steered to that cycle from the pins; the cycles just before and after a batch are not placed, and the check depends on internal names | loop_fold_batch fails with corr_busy taken out of the fold start (directed fault X1, Card Testbench and Test Plan, section 7) |
 | A middle subband left empty for tens of minutes at 20 dB can still walk 1° | with T made odd and x0 truncated, subbands 0 and 15 walk 0.000° per 1,000 turns (standard error 0.0009°) and 0.042° in 1,000,000 updates, but subbands 4 to 11 keep up to 0.015° per 1,000 turns, whose cause was not traced beyond the correlation of small turns; the unturned base of a second attempt was not made (Loop Study, Record, section 7) | long-empty bench within 1° on f65a6c3 (0.684° and 0.566°, subbands 0 and 15 or 7 and 8 empty); listed |
