@@ -122,8 +122,8 @@ the FPGA Specification, section 1.1.
 | Adaptation units out of context (`make ooc`, seed 1) | every unit meets the 120 MHz aim: obs_fft 185.39 MHz, lms_engine 126.31 MHz with the delay term, correlator 181.49 MHz, adapt_path dsp 129.43 MHz (119.55 MHz in release 1.4); UPDATE_CYCLES 1,600 against 1,710 | 660b4ab, `make ooc` (Out-of-Context Unit Timing, Record, section 11) |
 | Link timing budgets at the pins | margin per side: layer 0.280 ns, observation 0.669 ns, antenna 0.120 ns, with the assumed source, board and front-end figures marked; MISO 1.3 ns at 6.25 MHz | FPGA Interface Specification, sections 3.6 and 4.3 |
 | Pin and bank plan | every port placed with its ball and I/O type, checked against the plan; the committed Pin Table equals a fresh generation from the LPF | `make pins` in CI |
-| CI (`.ci/run` from a clean clone, empty HOME) | passed in 692 s (11 min 32 s) with the stages side by side and the Verilator models compiled through ccache | 2ebeb79, CI |
-| `make test` as CI runs it, from a clean clone with an empty environment | passed in 16 min 46 s with the stages side by side and the Verilator models compiled through ccache, started while the release run's coverage, full-size and netlist runs were still going: 228 model tests, 8 unit tests, 55 of 55 testbench tests, 19 faults caught | 1d598f0, `make test` (Card Testbench and Test Plan, section 6.1) |
+| CI (`.ci/run` from a clean clone, empty HOME) | passed in 1,031 s (17 min 11 s) with the stages side by side and the Verilator models compiled through ccache | 5c42a2e, CI |
+| `make test` as CI runs it, from a clean clone with an empty environment | passed in 11 min 51 s with the stages side by side and the Verilator models compiled through ccache: 228 model tests, 8 unit tests, 55 of 55 testbench tests, 19 faults caught | 708b461, `make test` (Card Testbench and Test Plan, section 6.1) |
 | Loop study, mu = 1/8 | 1 dB, 10° step settled in 19 updates; stable at 80 and 96 µs; later returns discarded | dd65b3f, Loop Study, Record |
 | Loop study of the delay term, DELAY_MU 5, TURN_MIN 128 | 2 ns step with four subbands empty: within 0.244° on return (limit 1°); 5 ns step: subbands 2 to 13 within 0.165°, alarms only on subbands 0, 1 and 15, whose need is beyond 20°; 1 dB, 10° step with the term on equal bit for bit to the term off; switched on after a 2 ns drift with a largest step of 0.682° (one update 1.188°); D3 case at most 19.9997°; calibrated 6 ns observation delay within ±0.015° of delta | 0b6639e, Loop Study, Record |
 | Long-empty subbands with the turn without a mean error (review finding D6) | 1,000,000 updates at 20 dB, d = 5: subbands 0 and 15 empty within 0.684° of their need, 7 and 8 empty within 0.566° (limit 1°); walk per 1,000 turns -0.0000° (standard error 0.0009°), against +0.0896° in release 1.1 | f65a6c3, Loop Study, Record, section 7 |
