@@ -359,7 +359,7 @@ adapt_path  13,804        7,162        15      28          dsp 119.55,       120
                                                            orx 332.45
 ==========  ============  ===========  ======  ==========  ================  ======
 
-adapt_path misses its dsp target by 0.45 MHz. Its worst path is the
+adapt_path missed its dsp target by 0.45 MHz. Its worst path was the
 engine's start decision, from engine_antenna through the compare with the
 calibration head, start_run and busy into the correlator's start, with
 1.66 ns of logic and 6.71 ns of routing (8.36 ns). The same unit on the RTL
