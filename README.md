@@ -206,6 +206,8 @@ the following limits.
 | Issue | Reason | Status |
 |---|---|---|
 | Core-start launch spread met by rerouting the four nets after the router, and equal only in nextpnr's delay model | the router gives these untimed nets any free path (0.262 to 0.356 ns on the seeds of 660b4ab); a placement region and locked flops both failed (Place and Route of the Card, Record, sections 2 and 7) | met on all four seeds of 660b4ab (0.040 to 0.092 ns); beyond the bound in silicon the phase check retries (core_start_skew) |
+| The adaptation units alone keep 6 to 9 MHz over their 120 MHz aim, and small netlist changes move them by several MHz (the LMS engine gave 115.73 to 126.31 MHz over the changes of 660b4ab) | nextpnr places each netlist afresh, and synthesis maps paths off the card's deepest one for area | every unit met on 660b4ab; a new miss is found only by `make ooc` (Out-of-Context Unit Timing, Record, section 11) |
+| The LMS engine's registered start for a capture announced in the last cycle of a run is judged by its RTL check alone | the card cannot announce one there, and the unit test leaves idle cycles after each run | listed in the Card Testbench and Test Plan, section 6.19 |
 | Resource figures differ from the requirements' estimates (660b4ab, `make unit-util`): 28,837 LUTs against 46,100, the eight weighting units 5,098 against 20,800, the correlator and LMS 9,275 against 6,500, the register bus and statistics 5,143 against 3,500 with 4 multipliers against none | the estimates are estimates; nothing is padded or cut. The weighting products and their registers sit in the MULT18X18D blocks, K formed with the correction in force and the delay term add to the LMS engine, and the statistics square the sent samples | per unit in build/hier/units.txt of `make unit-util` |
 | No region or locked cell holds the core logic; 9 of the 20 placement groups (Antenna weighting unit 2, Antenna weighting unit 3, Antenna weighting unit 4, Antenna weighting unit 5, Antenna weighting unit 6, Antenna weighting unit 7, Weighting broadcast, gather and host weights, Weight fold and bank swap, Subband correlator and complex LMS) change their majority third between seeds 1, 2, 3 and 4 of 4324c06 | regions per weighting unit stalled both placers, and no run has shown a region to help | every seed meets; Floorplan, section 3 |
 | Line coverage leaves 50 lines of rtl/ unreached: 43 in functions evaluated at elaboration, 2 unreachable state defaults, and 5 in two error paths (a far access that ends before its request, a payload word out of sequence during the sent snapshot) | no test places a domain reset or clock stop in the 7-cycle wait after a release or disturbs the stream while a snapshot is armed; the card modules are measured at short frames only | listed in the Card Testbench and Test Plan, section 10.3 |
